@@ -1,0 +1,16 @@
+// Integrated clock gate, opened by test_mode for scan
+module nrx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule

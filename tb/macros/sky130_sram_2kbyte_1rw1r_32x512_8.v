@@ -1,0 +1,65 @@
+// Simulation model of the kit's 512x32 dual-port macro, without its access
+// messages. Pins are sampled at the rising edge, the array is read and
+// written at the falling edge, and read data is unknown from 1 ns after the
+// rising edge until 3 ns after the falling edge, as in the kit's model. A
+// read that meets a write to the same word at the same edge returns X.
+`timescale 1ns/1ps
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output reg [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output reg [31:0] dout1
+);
+
+  reg [31:0] mem [0:511];
+  reg        csb0_reg;
+  reg        web0_reg;
+  reg [3:0]  wmask0_reg;
+  reg [8:0]  addr0_reg;
+  reg [31:0] din0_reg;
+  reg        csb1_reg;
+  reg [8:0]  addr1_reg;
+  reg        collide;
+
+  always @(posedge clk0) begin
+    csb0_reg   <= csb0;
+    web0_reg   <= web0;
+    wmask0_reg <= wmask0;
+    addr0_reg  <= addr0;
+    din0_reg   <= din0;
+    dout0      <= #1 32'bx;
+  end
+
+  always @(posedge clk1) begin
+    csb1_reg  <= csb1;
+    addr1_reg <= addr1;
+    collide   <= !csb0 && !web0 && !csb1 && (addr0 == addr1);
+    dout1     <= #1 32'bx;
+  end
+
+  always @(negedge clk0) begin
+    if (!csb0_reg && !web0_reg) begin
+      if (wmask0_reg[0]) mem[addr0_reg][7:0]   <= din0_reg[7:0];
+      if (wmask0_reg[1]) mem[addr0_reg][15:8]  <= din0_reg[15:8];
+      if (wmask0_reg[2]) mem[addr0_reg][23:16] <= din0_reg[23:16];
+      if (wmask0_reg[3]) mem[addr0_reg][31:24] <= din0_reg[31:24];
+    end
+    if (!csb0_reg && web0_reg) begin
+      dout0 <= #3 mem[addr0_reg];
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (!csb1_reg) begin
+      dout1 <= #3 (collide ? 32'bx : mem[addr1_reg]);
+    end
+  end
+
+endmodule
