@@ -1,8 +1,9 @@
 // Simulation model of the kit's 1024x8 dual-port macro, without its access
-// messages. Pins are sampled at the rising edge, the array is read and
-// written at the falling edge, and read data is unknown from 1 ns after the
-// rising edge until 3 ns after the falling edge, as in the kit's model. A
-// read that meets a write to the same word at the same edge returns X.
+// messages. Pins are sampled at the rising edge, and the array is read and
+// written at the falling edge, as in the kit's model. Read data changes at
+// the falling edge rather than 3 ns after it, which no register beside the
+// macro can tell apart. A read that meets a write to the same word at the
+// same edge returns X, and so does a port that is not read.
 `timescale 1ns/1ps
 module sky130_sram_2kbyte_1rw1r_8x1024_8 (
   input         clk0,
@@ -34,14 +35,12 @@ module sky130_sram_2kbyte_1rw1r_8x1024_8 (
     wmask0_reg <= wmask0;
     addr0_reg  <= addr0;
     din0_reg   <= din0;
-    dout0      <= #1 8'bx;
   end
 
   always @(posedge clk1) begin
     csb1_reg  <= csb1;
     addr1_reg <= addr1;
     collide   <= !csb0 && !web0 && !csb1 && (addr0 == addr1);
-    dout1     <= #1 8'bx;
   end
 
   always @(negedge clk0) begin
@@ -49,13 +48,17 @@ module sky130_sram_2kbyte_1rw1r_8x1024_8 (
       if (wmask0_reg[0]) mem[addr0_reg] <= din0_reg;
     end
     if (!csb0_reg && web0_reg) begin
-      dout0 <= #3 mem[addr0_reg];
+      dout0 <= mem[addr0_reg];
+    end else begin
+      dout0 <= 8'bx;
     end
   end
 
   always @(negedge clk1) begin
     if (!csb1_reg) begin
-      dout1 <= #3 (collide ? 8'bx : mem[addr1_reg]);
+      dout1 <= (collide ? 8'bx : mem[addr1_reg]);
+    end else begin
+      dout1 <= 8'bx;
     end
   end
 
