@@ -204,8 +204,8 @@ Register map
    * - 0x00
      - ``ID``
      - RO
-     - 0x4E52_5801
-     - Block identifier
+     - 0x4E52_58xx
+     - [31:8] block identifier 0x4E5258; [7:0] engine count ``ENGINES``
    * - 0x01
      - ``GLOBAL``
      - RW

@@ -86,7 +86,8 @@ module nrx #(
   proc_status_t core_status [2];
 
   nrx_ring_node #(
-    .NODE_ADDRESS (NODE_ADDRESS)
+    .NODE_ADDRESS (NODE_ADDRESS),
+    .ENGINES      (ENGINES)
   ) u_ring_node (
     .clk           (ring_clk),
     .rst_n         (ring_rst_sync_n),
