@@ -1,7 +1,7 @@
 Denovo-NRX interface
 ====================
 
-This document gives what is seen at the ports and registers of ``nrx``. It is complete enough to build a testbench from. The processing inside is described in the plan (doc/plan.rst).
+This document gives what is seen at the ports and registers of ``nrx``. It is complete enough to build a testbench from. The processing inside is described in the Denovo-NRX plan.
 
 Ports
 -----
@@ -120,7 +120,7 @@ All core-domain ports are sampled and driven on the rising edge of ``core_clk``.
 RE stream
 ---------
 
-REs of one subframe arrive in symbol order, 12 subcarriers each, so RE n of a subframe is subcarrier ``n % 12`` of symbol ``n / 12``, for n = 0 to 167. ``re_first`` is high with RE 0 and low with every other RE. ``re_user`` is read in the cycle that takes RE 0 and ignored otherwise.
+REs of one subframe arrive in symbol order, 12 subcarriers each, so RE n of a subframe is subcarrier ``n % 12`` of symbol ``n / 12``, for n = 0 to 167. ``re_first`` is high with RE 0 and low with every other RE. ``re_first`` and ``re_user`` are read only in a cycle that takes an RE, and ``re_user`` only in the cycle that takes RE 0.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ A subframe is taken into the RE buffer once all 168 REs have arrived. If ``re_fi
 Decoded blocks
 --------------
 
-A block of ``K - 24`` bits (the transport block without its CRC) leaves as ``ceil((K - 24) / 32)`` words. Bits a(0), a(1), ... of the block are packed most significant bit first into bytes, and byte i of the block goes to ``m_axis_tdata[8*(i%4)+7 : 8*(i%4)]`` of word ``i / 4``. For example, at K = 2560 the block is 317 bytes, so 80 words are sent, and the last carries ``m_axis_tkeep = 4'b0001``.
+A block of ``K - 24`` bits (the transport block without its CRC) leaves as ``ceil((K - 24) / 32)`` words. Bits a(0), a(1), ... of the block are packed most significant bit first into bytes, and byte i of the block goes to ``m_axis_tdata[8*(i%4)+7 : 8*(i%4)]`` of word ``i / 4``. Bytes whose ``m_axis_tkeep`` bit is low are 0. For example, at K = 2560 the block is 317 bytes, so 80 words are sent, and the last carries ``m_axis_tkeep = 4'b0001``. At K = 40 the block is 2 bytes in one word, which carries ``m_axis_tkeep = 4'b0011`` with both ``m_axis_tuser[0]`` and ``m_axis_tlast``.
 
 ``m_axis_tuser[0]`` is high on the first word of every block and low on every other word. A receiver must discard an unfinished block when a word with ``m_axis_tuser[0]`` arrives. This happens only after a core reset cut a block short, because the reset ends the transfer without ``m_axis_tlast``.
 
@@ -185,7 +185,9 @@ A frame is six bytes, the last marked with ``ring_rx_last``:
    * - 2 to 5
      - Register data, bits [7:0] in byte 2 up to [31:24] in byte 5
 
-The node address of ``nrx`` is the parameter ``NODE_ADDRESS`` (default 7'h21). A frame whose byte 0 has this address and a clear done flag is executed by the node, which forwards it with the done flag set. For a read, the node replaces bytes 2 to 5 with the register value. For a write, the data bytes pass unchanged, and the register is written when byte 5 arrives with ``ring_rx_last``. All other frames pass unchanged: frames for other nodes, frames already done, and frames whose ``ring_rx_last`` comes on a byte other than byte 5. A frame shorter than six bytes writes nothing. A frame longer than six bytes is not executed, and its later bytes pass unchanged.
+The node address of ``nrx`` is the parameter ``NODE_ADDRESS`` (default 7'h21). A frame whose byte 0 has this address and a clear done flag is executed by the node, which forwards it with the done flag set. For a read, the node replaces bytes 2 to 5 with the register value, all four from one copy of the register taken when byte 1 arrives. For a write, the data bytes pass unchanged, and the register is written when byte 5 arrives with ``ring_rx_last``. Frames for other nodes and frames already done pass unchanged.
+
+Every byte leaves one cycle after it arrives, so the node knows the length of a frame only at its end. A frame for the node whose ``ring_rx_last`` comes on a byte other than byte 5 writes nothing, but the bytes it has already forwarded are changed as for a six-byte frame (the done flag and, for a read, the data bytes up to that point). The bytes after byte 5 of a longer frame pass unchanged.
 
 A read of an address that is not in the map returns 0, and a write to it or to a read-only register changes nothing. Fields not listed read as 0.
 
@@ -265,10 +267,10 @@ Collisions and order
 
    * - Case
      - Outcome
-   * - Two soft values for one word inside the read-modify-write (distance 1, 2 or 3 cycles, same bank, word and byte lane)
-     - The later value is added to the pending sum of the earlier one, never to the stale read data. Values for other byte lanes of the same word do not interact, because writes are byte-masked.
+   * - Two soft values for one word inside the read-modify-write (same bank and word, distance 1, 2 or 3 cycles)
+     - Each value is added to the latest sum of its own byte lane, never to stale read data, and the other lanes of the word keep their values because writes are byte-masked. Every sum is therefore the one that adding the values one at a time in stream order gives. With the soft-buffer layout the two values always lie in different lanes, at distance 1 in the systematic part and at 2 or 3 in the parity part (the Denovo-NRX plan gives their counts at K = 2560 in the section Read and write of one word).
    * - An SRAM read in the cycle of a write to the same word on the other port
-     - The read data of the macro is not used. The design never depends on it: the combiner forwards the pending sum (distance 3), and the decoder never reads a word in the cycle it writes it.
+     - The read data of the macro is not used. The design never depends on it. The combiner takes such a word from its own pipeline (distance 3), and the decoder never reads a word in the cycle it writes it.
    * - Both processes ready for decode at once
      - Attempts start in the order in which the repetition cycles ended. Only one subframe is combined at a time, so two cycles never end in the same clock cycle.
    * - A configuration write during a block
@@ -279,15 +281,19 @@ Collisions and order
      - The subframe waits in the RE buffer until the attempt ends. The new block then clears the soft buffer. Subframes behind it wait too, so the order on the stream is kept.
    * - A subframe for a process that is held
      - It waits, as above. ``re_ready`` falls once both halves of the RE buffer are full.
-   * - A subframe for a process that has passed, or that has had no ``new_block`` since a core reset
-     - It is dropped.
+   * - A subframe without ``new_block`` for a process that has passed, or that has had no ``new_block`` since a core reset
+     - It is dropped. A subframe with ``new_block`` starts a new block as usual.
+   * - A ``new_block`` for a process that is accumulating
+     - The block in progress is abandoned without a status pulse. The soft buffer is cleared, the set is copied and the new block starts.
    * - A ring frame during a ring reset
-     - Bytes are neither executed nor forwarded. After the reset, the next byte is taken as byte 0 of a frame.
+     - Bytes are neither executed nor forwarded. The node takes bytes again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and the first byte it takes is byte 0 of a frame. The host must start no frame earlier, because the rest of a cut frame would be read as a new frame.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Under ``test_mode`` the synchronizers are bypassed. The minimum length of each reset is 5 ``ring_clk`` periods (200 ns, 21 ``core_clk`` periods), with both clocks running. This covers the two-stage synchronizer of each domain and the three-stage path by which the ring sees a core reset.
+
+A synchronizer releases its domain at the second rising edge of its clock after the reset input rises, when the release meets the setup time of the first edge, and one edge later otherwise. ``re_ready`` rises at the next edge, so an RE offered from the first cycle after ``core_rst_n`` rises is taken at the fourth rising edge of ``core_clk`` at the earliest. The ring node takes its first byte at the third rising edge of ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +303,13 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - Own domain
      - Other domain
    * - ``core_rst_n`` alone
-     - RE buffer emptied, attempt abandoned without status, output transfer ended without ``tlast``, both processes inactive until their next ``new_block``. ``re_ready`` and ``m_axis_tvalid`` are low during reset.
+     - RE buffer emptied, attempt abandoned without status, output transfer ended without ``tlast``, both processes inactive until their next ``new_block``. ``re_ready``, ``m_axis_tvalid``, ``harq_valid`` and ``harq_busy`` are low during reset.
      - The ring node keeps its registers and sends all three sets again. The core starts processing subframes only when all three have arrived. ``STATUS0`` and ``STATUS1`` read 0 after the next status transfer.
    * - ``ring_rst_n`` alone
-     - All registers return to their reset values, and bytes are dropped during reset.
-     - The core keeps its working copies and goes on. A transfer cut by the reset completes with the data held before it, because the held copy has no reset and changes only while the handshake is idle. The reset values are not sent to the core.
+     - All registers return to their reset values, and bytes are dropped during reset. ``STATUS0`` and ``STATUS1`` then read 0 until the status of a process next changes.
+     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before the reset or does not take place, because the held copy has no reset and changes only while the handshake is idle. The core therefore holds either the old or the new set, never a mix. The reset values are not sent to the core.
    * - Both
      - As above for each domain.
      - The core receives the ring's reset values once both are out of reset.
 
-The uplink stages have no reset, so neither reset disturbs the uplink bus. ``ul_out_valid`` and ``ul_out_data`` repeat ``ul_in_valid`` and ``ul_in_data`` exactly two ``core_clk`` cycles later.
+The uplink stages have no reset, so neither reset disturbs the uplink bus. ``ul_out_valid`` and ``ul_out_data`` repeat ``ul_in_valid`` and ``ul_in_data`` exactly two ``core_clk`` cycles later. After power-up they are therefore unknown until two cycles after the inputs are first driven.

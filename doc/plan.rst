@@ -1,8 +1,86 @@
 Denovo-NRX plan
 ===============
 
-.. This file is being written section by section. The sections below fix
-   the arithmetic that the RTL and the reference model share.
+Denovo-NRX is the NB-IoT downlink shared-channel (NPDSCH) receiver of the modem chip. It takes the post-FFT resource elements (REs) of one resource block, estimates the channel of both transmit ports, removes the residual frequency drift and combines the two-port transmit diversity into QPSK soft bits. The soft bits of every repetition are added into the soft buffer of one of two HARQ processes, and after each repetition cycle a parallel turbo decoder tries the transport block. A block whose CRC passes leaves on a 32-bit AXI4-Stream to the MAC, and every attempt reports its result on the HARQ status ports.
+
+The block is one flat level on sky130hd, closed at 104 MHz under the long-life grade, with about 85,000 standard cells and 13 SRAM macros. Its top module and its sign-off configuration are both called ``nrx``. What is seen at the ports and registers is specified in the Denovo-NRX interface document, and this plan describes how the design produces it.
+
+The requirements ask for the LTE turbo code with its contention-free (QPP) interleaver, although the standard codes NPDSCH with a tail-biting convolutional code. No published NPDSCH vectors apply for that reason, and the transmitter of the reference model is the only reference for the coded chain. The model is bit-exact with the RTL at the ports.
+
+Units and pipeline
+------------------
+
+The engine count ``ENGINES`` (P in the formulas) sizes the decoder. We plan for P = 4, and P = 1 and 2 elaborate and work too. The ID register reports the value that was built. The cell estimates below are for P = 4 and are replaced by the synthesized counts at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 12 16
+
+   * - Unit
+     - Function
+     - Clock
+     - Estimated cells
+   * - ``nrx_ring_node``
+     - Register ring node, configuration and status registers
+     - ring_clk
+     - 1,500
+   * - ``nrx_cfg_cdc``
+     - Handshake crossings of the three configuration sets and of the status
+     - both
+     - 600
+   * - ``nrx_re_input``
+     - RE stream input, subframe alignment, RE buffer writes
+     - core_clk
+     - 800
+   * - ``nrx_chest``
+     - Subframe sequencing, NRS generation, LS estimates, phase tracking, channel filters, noise estimate
+     - core_clk
+     - 6,000
+   * - ``nrx_equalizer``
+     - Phase removal, SFBC combining, QPSK soft bits
+     - core_clk
+     - 6,000
+   * - ``nrx_combiner``
+     - Descrambling, circular-buffer positions, read-modify-write into the soft banks, bank clear
+     - core_clk
+     - 4,000
+   * - ``nrx_soft_buffer``
+     - The eight soft banks, with port selection between the combiner and the decoder
+     - core_clk
+     - 3,000
+   * - ``nrx_scheduler``
+     - HARQ process states, working configuration, attempt launch, bank ownership, status
+     - core_clk
+     - 1,000
+   * - ``nrx_turbo``
+     - Half-iteration control, QPP address generators, crossbars, segment-edge metrics, hard-decision buffer, CRC-24A
+     - core_clk
+     - 9,000
+   * - ``nrx_map_engine`` (P copies)
+     - One max-log-MAP engine with its window buffers
+     - core_clk
+     - 14,000 each
+   * - ``nrx_axis_out``
+     - AXI4-Stream output of the decoded block
+     - core_clk
+     - 500
+   * - ``nrx_passthru``
+     - The two register stages of the uplink sample bus
+     - core_clk
+     - 600
+
+That is about 89,000 cells at P = 4, 61,000 at P = 2 and 47,000 at P = 1, so P = 4 is the count nearest the requirement's estimate. SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``nrx_sram_512x32``, ``nrx_sram_1024x8``, ``nrx_clock_gate``, ``nrx_sync`` and ``nrx_reset_sync``.
+
+A subframe passes through the design in four steps. The RE input writes its 168 REs into one half of the RE buffer while the other half is being processed. The estimator then reads the 16 NRS of the subframe (8 for each port), updates its phase and channel filters and hands the estimates to the equalizer, which reads the 152 data REs back and produces 304 soft bits. The combiner takes each soft bit as it comes, descrambles it, finds its place in the circular buffer and adds it into the banks of the subframe's process. When the last subframe of a repetition cycle has been combined, the process is held and the scheduler starts a decode attempt. The decoder reads the four banks of the held process, keeps its extrinsic values in its own four banks and writes the hard decisions into the hard-decision buffer, from which the output unit sends a block that passed.
+
+The register ring runs on ring_clk. Its node holds the host's registers and sends each configuration set to the core by a handshake, and the status of both processes comes back the same way. Everything else runs on core_clk.
+
+Subframe timing
+~~~~~~~~~~~~~~~
+
+A subframe lasts 1 ms on air, which is 104,000 core_clk cycles, and REs come in bursts at up to one per cycle. ``re_first`` marks RE 0 of each subframe and carries the sideband ``re_user`` (process, subframe number, frame parity, new-block and scrambling-restart flags). The input aligns to ``re_first``, so a core reset in the middle of a subframe never misaligns the subframes after it.
+
+The estimator advances its accumulated phase by 14 symbol steps for every subframe that has elapsed since the last one it processed. It counts the elapsed subframes from the subframe number and the frame parity, so subframes without NPDSCH (0, 5 and 9 on the anchor carrier) are not lost. Those two fields identify a subframe only modulo 20, though, and a longer pause in reception would go unnoticed. A core_clk counter therefore also times the gap, in units of 1024 cycles, from the start of one accepted subframe to the start of the next. A subframe that follows a gap of more than ``GAP_LIMIT`` units restarts the phase and channel filters from its own NRS, and so does the first subframe after a core reset. The reset value 1016 gives 1,040,384 cycles, about ten subframes, which is halfway to the ambiguity at 20. Time that a subframe spends waiting in the RE buffer counts too. A restart after such a wait only costs the filters their history, whereas a missed multiple of 20 subframes would leave every estimate rotated by a wrong phase.
 
 Transmission conventions
 ------------------------
@@ -51,3 +129,283 @@ Half-iterations: the first uses natural order, ``La(k) = E(k)``, ``Lp = Lp1(k)``
 Segments and windows: engine j of P covers steps ``[j*W, (j+1)*W)`` with ``W = K / P``, in windows of 32 steps from the segment start (the last may be shorter). Alpha runs through the whole segment. At the segment start it is the known state 0 for j = 0, and otherwise the alpha that engine j - 1 reached at its segment end in the previous iteration's same half-iteration (unknown in the first iteration). Beta at the end of a window that is not the segment's last comes from an acquisition that starts unknown at the end of the next window and runs back over that window. At the end of segment j < P - 1 it is the beta that engine j + 1 reached at its segment start in the previous iteration's same half-iteration (unknown in the first iteration). At K it is found from the tail: beta(K+3) is the known state 0, and each of the three tail steps uses only the terminating transition ``u = r2 ^ r3`` with La = 0, on (x(K+t), z(K+t)) in the first half-iteration and (x'(K+t), z'(K+t)) in the second.
 
 Iterations and early stop: iteration n runs the first and then the second half-iteration. The hard decisions of each first half-iteration fill the hard-decision buffer, and the CRC-24A (generator 0x864CFB, register starting at 0) over a(0) to a(K-1) is found during the following second half-iteration. When early stop is on and the remainder is 0 with no zero LLR flagged, the attempt ends there with ``n`` iterations and passes. Otherwise it ends after ``max_iterations`` iterations, passing if the check of the last first half-iteration passed. The decoded block is a(0) to a(K-25).
+
+Memories
+--------
+
+All 13 macros are dual-port memories of the kit with a read-write port 0 and a read port 1. Every macro sits behind its wrapper, which drives each macro pin from a register and takes each read pin into a register beside the macro with no logic between. An access therefore has a fixed latency. A read whose enable and address are presented in cycle c has its data on ``rdata`` in cycle c + 3. A write presented in cycle c is sampled by the macro at the end of cycle c + 1 and written at the falling edge that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 26 16 16
+
+   * - Instances
+     - Macro
+     - Words used
+     - Content
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``u_re_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 336 of 512
+     - Two subframes. RE n of half h at word 256h + n, I in [31:16] and Q in [15:0] as received
+     - RE input writes
+     - Estimator reads, then equalizer reads
+   * - ``u_soft``, process p, bank b (8)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 492 of 512 at K = 2560
+     - Quarter b of process p's three streams, four 8-bit values a word, and the 12 tail values in bank 3
+     - Combiner writes (byte mask) and clear, decoder parity reads
+     - Combiner reads, decoder systematic reads
+   * - ``u_extr``, bank b (4)
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 640 of 1024
+     - E(k) for k in [bQ, (b+1)Q) at address k - bQ
+     - Decoder writes
+     - Decoder reads
+
+The bank, word and lane of every soft value are given in the section Rate matching and soft buffer. The four banks of a process belong either to the combiner or to the decoder, never to both at once, and the scheduler sets which. The soft buffer unit only selects the port signals of each bank from one owner or the other. The extrinsic banks serve one attempt at a time and are not cleared between attempts, because the first half-iteration of an attempt takes La as 0 whatever they hold. The estimator and the equalizer read the RE buffer in separate phases of a subframe, so they share port 1 through a multiplexer.
+
+The hard-decision buffer is not a macro. It is 80 words of 32 bits in flip-flops inside ``nrx_turbo``, with bit b of word w holding a(32w + b). Each first half-iteration writes it, the CRC reads it during the following second half-iteration, and the output unit reads it one word a cycle after a pass. It keeps the block until the next attempt starts.
+
+Read and write of one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read and a write of the same word through the two ports, presented in the same cycle, reach the array at the same falling edge. The macro's read data is then undefined (the simulation model returns X for the whole word), so the design never uses it. A read presented one cycle after the write returns the new data, and a read presented one cycle before returns the old data.
+
+The combiner adds each soft value into its word by a read-modify-write and must write the sum back within four cycles of the value's arrival. Consecutive soft values often share a word. In the systematic part of the circular buffer a value shares its word with the one before it. In the parity part the two parity streams alternate, so a value shares its word with the one two before it, or three before it when a NULL position lies between. For example, one codeword of 3040 values at K = 2560 holds 1,800 such pairs at distance 1, 1,676 at distance 2 and 600 at distance 3. The two values of such a pair always lie in different byte lanes, because a word holds four values of one stream whose indices differ by 32 within one block of 128. A value at distance 3 reads its word at the edge of the earlier value's write, though, and the macro's data is then unusable for every lane. The combiner therefore keeps the words that are still in its pipeline, each with its pending sum merged in, and a later value for the same word takes the newest of these instead of the macro's data. Writes are byte-masked, so a value changes only its own lane.
+
+Decode schedule
+---------------
+
+An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the window's end, and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes each step's metrics, taken relative to state 0, into a store of 32 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic sums run in a pipeline of six stages beside the recursions.
+
+A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows, W + 2L cycles when W is a multiple of 32, plus at most 16 cycles of pipeline latency in the SRAM reads, the crossbars and the extrinsic stage. The last window of a segment may be shorter, and its period is still 32 cycles.
+
+In the natural half engine j reads the systematic and parity-1 values and the extrinsic values of its own quarter of the block. At P = 4 that is bank j, and at P = 2 or 1 an engine passes through two or four banks in turn. In the interleaved half engine j reads, at step i, the systematic value and the extrinsic value at ``Pi(i)`` and writes the new extrinsic value back to the same address later. The QPP interleaver is contention-free for any window that divides K, so in every cycle the P engines address P different banks, for the reads as well as for the delayed writes, because every engine delays its writes by the same number of cycles. The reads go through a crossbar of P engines to four banks for the systematic stream and another for the extrinsic values, and the writes through a third. Parity 2 is read at step i from the engine's own bank. Each engine steps its address with two modular additions a cycle, ``Pi(i+1) = Pi(i) + g(i)`` and ``g(i+1) = g(i) + 2*f2``, both modulo K.
+
+The hard decisions of each first half-iteration go to the hard-decision buffer, and the CRC-24A runs over it 32 bits a cycle during the second half-iteration. That takes 80 cycles at K = 2560, against a half-iteration of 720 at P = 4. A CRC pass counts only if no log-likelihood ratio of the decision was exactly 0. Without that rule an all-zero soft buffer would pass: every LLR is then 0, every hard decision is 0, and the all-zero block has a CRC-24A remainder of 0. Such an attempt fails instead, and the process goes on accumulating.
+
+The engines use max-log-MAP with the extrinsic values scaled by 0.75. A log-MAP correction term goes in only if the error-rate comparison of the reference model asks for one. It would then be the shift-and-add piecewise-linear approximation of "Implementation of the logarithmic sigmoid function on a FPGA" (section on mathematical approximations of the sigmoid function), placed so that the add-compare-select loop stays one cycle.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The requirements allow one eight-iteration attempt on the largest block at most 44,000 / P + 1,000 cycles. An attempt is 16 half-iterations plus at most 200 cycles for its start, the last CRC and the status. With L = 32 and K = 2560:
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - W
+     - Half-iteration (W + 2L + 16)
+     - Eight iterations (16 halves + 200)
+     - Budget
+     - Margin
+   * - 4
+     - 640
+     - 720
+     - 11,720
+     - 12,000
+     - 280
+   * - 2
+     - 1,280
+     - 1,360
+     - 21,960
+     - 23,000
+     - 1,040
+   * - 1
+     - 2,560
+     - 2,640
+     - 42,440
+     - 45,000
+     - 2,560
+
+The margin is smallest at the planned P = 4, where it allows about 17 extra cycles for each half-iteration. The workload run of the testbench measures one eight-iteration attempt on K = 2560 with early stop off, from the rise of the process's ``harq_busy`` bit to its ``harq_valid`` pulse, and prints ``FIGURE attempt_cycles N`` and ``FIGURE engines P``. The specification's limits hold ``attempt_cycles - (44000 / engines + 1000)`` at or below zero.
+
+HARQ processes
+--------------
+
+Each of the two processes is in one of three states. The scheduler keeps them and copies a process's configuration set from its landing copy into its working copy when a new block is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 26 22
+
+   * - State
+     - Entered when
+     - Its subframes
+     - Its banks
+   * - Inactive
+     - After a core reset, and after an attempt passes
+     - Dropped, except one with ``new_block``
+     - Unused
+   * - Accumulating
+     - A subframe with ``new_block`` is accepted (the banks are cleared in 512 cycles and the set is copied), or an attempt fails
+     - Combined
+     - Combiner
+   * - Held
+     - The last subframe of a repetition cycle has been combined
+     - Wait in the RE buffer
+     - Decoder, from the start of the attempt
+
+The scheduler starts an attempt when a process is held, the decoder is idle and the output holds no undelivered block. If both processes wait, they start in the order in which their repetition cycles ended. An attempt takes K, f1 and f2 from the process's working copy, and ``max_iterations`` and ``early_stop`` from the global set at its start. At the end it gives one status pulse. On a pass the output unit then sends the block and the process becomes inactive, and on a failure the process goes back to accumulating.
+
+Because each process has its own four banks, the combiner and the decoder never meet on a bank. What the two processes share is the RE buffer. A subframe for a held process waits there, and so does every subframe behind it, to keep the order of the stream. In the worst case a subframe waits for two attempts and one block output, which is about 23,600 cycles at P = 4 and 85,000 at P = 1. Both are shorter than a subframe, so the second half of the RE buffer is always free in time while the MAC takes the output. Only a long stall on ``m_axis_tready`` can fill both halves, and ``re_ready`` then falls so that the stream stops rather than losing a block.
+
+Output
+~~~~~~
+
+The output unit sends the K - 24 bits of the block as bytes, most significant bit first, 317 bytes in 80 words at K = 2560. It reads the hard-decision buffer one word ahead of its output register and keeps a skid register for the word in flight when the MAC stalls, so it sends a word in every cycle while ``m_axis_tready`` stays high. A buffer word holds a(32w) in bit 0 and the stream wants a(8i) as the most significant bit of byte i, so each byte is sent bit-reversed. Bytes past the end of the block would carry CRC bits and are sent as 0. A core reset ends a transfer at once and without ``tlast``, since an AXI4-Stream has no way to cancel a packet. ``m_axis_tuser[0]`` therefore marks the first word of every block, and a receiver discards an unfinished block when a first word arrives. Without the marker the MAC would join the rest of a cut block to the next one.
+
+Configuration and status crossing
+---------------------------------
+
+The ring node holds three configuration sets: the global set (``GLOBAL`` and ``GAP_LIMIT``) and one set for each process (``K``, ``QPP``, ``RATE`` and ``RNTI``). The sets cross to the core one at a time, with the number of the set beside the data, by a four-phase handshake whose request and acknowledge pass through two-stage synchronizers and which is idle on both sides after either reset. A request that a reset cuts short can therefore never look like a new one. The core keeps a landing copy of each set, reset to the register reset values, and records which sets have arrived since its own reset. It processes no subframe until all three have arrived.
+
+Each set is sent from a holding register without reset that is loaded only while its handshake is idle. We need this because a request can already be in the core's synchronizer when a ring reset comes. The core then still captures the data, and a register that the reset cleared would give it the ring's reset values or a mix of old and reset values. With the holding register the core receives either the old or the new set, never a mix. A write to a set during its own transfer is sent in a further transfer, and the latest values always reach the core.
+
+A core reset clears ``core_up``, and the ring then sends all three sets again (see Minimum reset length). A ring reset alone sends nothing, so the core keeps its working copies and goes on. The status of both processes comes back to the ring by the same kind of handshake, from a holding register without reset, whenever it changes. The first transfer after a core reset is always made, so that the ring drops the status of the abandoned run. A ring reset alone clears the ring's copy of the status, which then reads 0 until the status of a process next changes. Every signal that crosses goes either through a synchronizer or is held data whose capture follows a synchronized request. The constraints bound every crossing path by ``set_max_delay`` of at most 9.6 ns, so held data settles within one core_clk period and well before the two synchronizer stages of the request have passed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 104 MHz (9.615 ns)
+     - 25 MHz (40 ns)
+     - 0.29 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 25 MHz (40 ns), asynchronous to core_clk
+     - 25 MHz (40 ns)
+     - 1.0 ns
+     - 0.05 ns
+
+The design has two modes, ``func`` and ``shift``. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both clocks run at 25 MHz and every port is held to a 10 ns budget. Scan is full scan with 16 chains, 15 on core_clk and one on ring_clk. No chain mixes the clocks, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses both reset synchronizers, so that scan controls the resets from the pins, and opens every clock gate.
+
+The clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``nrx_clock_gate``, with their test enable on ``test_mode``. Each engine has its own gate, open while an attempt runs. Each process's combiner registers have a gate, open while that process accumulates.
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The uplink pass-through stages have no reset, so neither reset disturbs the uplink bus. What each reset does to its own domain and to the other is specified in the Denovo-NRX interface document, section Resets.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until the other domain has answered it and every handshake is idle again. The longest case is a core reset during a status transfer. The reset clears the core's status request at once. The ring sees the request fall after the two stages of its synchronizer and drops its acknowledge at the next ring_clk edge, and that low acknowledge must be there by the time the core, out of reset, raises its next request. Three ring_clk stages and up to one more period for the phase between the clocks make 160 ns. A ring reset during a configuration transfer is the mirror case on core_clk and needs about 40 ns. The minimum length of 5 ring_clk periods (200 ns, 21 core_clk periods, with both clocks running) covers both with one period to spare, and the same length applies to both resets.
+
+The ring learns of a core reset through ``core_up``, a level that the core clears in reset and sets again only when all three sets have arrived. The ring sends all three sets whenever it sees ``core_up`` low with nothing else to send, so this path needs no minimum length. After a ring reset the ring waits two cycles until its synchronizer holds the real level of ``core_up``, so that a ring reset alone sends nothing.
+
+Long-life grade
+---------------
+
+The modem is qualified for fifteen years of field life, and the grade adds aging terms to the kit's slow and fast corners. It is applied by the constraints of every mode from the installed kit, and nothing in the kit is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Derate
+     - Late
+     - Early
+     - Reason
+   * - Standard cells
+     - 1.10
+     - 0.92
+     - 5% on-chip variation, and aging of 5% late and 3% early
+   * - Nets
+     - 1.05
+     - 0.95
+     - 5% on-chip variation. Wires do not age in the same way as transistors.
+   * - SRAM macros
+     - 2.2
+     - 0.87
+     - The macros have a typical view only (tt, 25 C, 1.80 V). The kit's flip-flops and adders are about 2.1 times slower at ss_100C_1v60 than at typical, and with the 5% aging term that gives 2.2. Early, the 10% that a typical-only view needs and the 3% aging term give 0.90 x 0.97, about 0.87.
+
+Every timing figure that rests on the SRAMs is therefore an estimate. Maximum transition is 0.75 ns on data nets and 0.40 ns on clock nets, against the library's 1.5 ns, because slow edges keep transistors longer in saturation and age them faster by hot-carrier injection. The SRAMs' address and mask pins carry a 0.04 ns limit in their Liberty that no cell of the kit meets (a ``buf_16`` beside the pin gives about 0.045 ns at ss). The registers in the wrappers drive those pins from beside the macro. The layout reads a copy of the macros' Liberty without that limit, so those pins take the macro's default of 0.5 ns, and the sign-off configuration lists them as macro pins with that reason.
+
+Every clock net from the root down to the leaf buffers is routed on met3 and met4 at twice the minimum width and spacing. A clock net switches in every cycle and carries the highest average current of any net, so electromigration would limit its life first. The double width halves the current density, and the double spacing reduces the coupling onto the trunk. The project's trunk report lists every trunk net with its layers and widths and fails if any wire breaks the rule.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline is scaled so that this is 56%, and the die area then joins the specification's limits as a goal. The first floorplan uses 3030 x 1894 um, derived in the section Sizes and margins. Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and every macro is found by its master and instance path.
+
+Almost all of the logic sits between two rows of soft banks, arranged in four stripes from west to east, one for each engine.
+
+* Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The row's macros stand about 58 um apart.
+* Process 1's banks form the mirrored row (MX) along the south edge. The strip between them and the south edge holds their port-1 registers, the output unit and the status logic.
+* A corridor of about 80 um runs the full width directly below the north row. It carries the uplink bus on met3, and on met1 within the row's keep-out band, with one register stage near each end. The core_clk trunk's horizontal run has met3 tracks reserved in it. Cells may be placed in the corridor, since the middle region would otherwise hold almost all of the logic.
+* The RE buffer stands at the centre just below the corridor, under the north row's middle gap, through which the RE input arrives. It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner.
+* The four extrinsic banks stand about 80 um north of the south row, leaving a channel along it, one bank in the middle of each stripe. The two inner ones are moved outward to leave 40 um beside the RE buffer's column. Engine j fills stripe j round extrinsic bank j. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - North
+     - ``re_*``, ``ring_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - South
+     - ``m_axis_*``, ``harq_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - West
+     - ``ul_in_data``, ``ul_in_valid``
+   * - East
+     - ``ul_out_data``, ``ul_out_valid``
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay of the clock tree cancels. The port registers of each interface must then sit within the sign-off window of that mean, which is 3% of the period or 500 ps in a design with macros.
+
+The core_clk root is at the north edge. Its trunk runs south through the north row's middle gap on met4, east and west along the corridor on met3, and south down each stripe on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
+
+The power grid has met1 rails along the rows, met4 straps and met5 straps over the whole die. Each supply has a 1.6 um met4 strap every 25.76 um and a 1.6 um met5 strap every 27.2 um. At that met4 pitch every 28 um piece of row between two row macros holds a whole strap of each supply. The SRAMs' met4 supply bars join the met5 straps through a macro grid. The grid must hold the static drop to 3% on each rail, taking every 512x32 macro at 3 mW and every 1024x8 at 2 mW, 35 mW for the 13 macros, with the logic's power from the activity of the testbench's workload run.
+
+Because the rows leave the logic between them, the project's floorplan check reports the placed cell density of each horizontal band (north strip, north row with its gaps, corridor, middle, south row and south strip) over the rows that the band holds, and no band may exceed 65% at global placement. The same check holds pin sides, macro orientations, keep-outs, scan chains, routing layers and utilization to this plan.
+
+Sizes and margins
+-----------------
+
+State metrics
+~~~~~~~~~~~~~
+
+The state metrics wrap modulo 4096, so the add-compare-select loop needs no normalizing subtraction. Two metrics can be compared through the sign of their wrapped difference only while they differ by less than half the range. Channel and a-priori values are 8 bits, so the branch metrics of one step differ by at most 255 + 128 = 383. Every state of the 8-state trellis can be reached from every other in three steps, so two metrics of one step differ by at most 3 x 383 = 1149. That is above the 1024 that 11 bits could order and below the 2048 of 12 bits, so the metrics have 12 bits.
+
+The extrinsic stage adds alpha, a parity value and beta, and the alpha and beta sets wrap independently of each other. Each set is therefore first taken relative to its own state 0, modulo 4096, outside the recursion loop. The result lies within plus or minus 1149 and is sign-extended, so ``an(s) + Lp + bn(s')`` is exact within plus or minus 2,426 in 13 bits. Without that step the sums of two wrapped sets can be off by a multiple of 4096, and the extrinsic value comes out with the wrong sign. ``Le = M0 - M1`` lies within plus or minus 4,852 and ``LLR = Ls + La + Le`` within plus or minus 5,107, so both take 14 bits before the saturation.
+
+The add-compare-select loop is one cycle by requirement. At 12 bits it is an adder, a comparator and a 2:1 multiplexer, about 6.5 ns at the slow corner with the derate. The period leaves about 8.3 ns after the 0.29 ns uncertainty, about 0.8 ns of clock-to-output and about 0.2 ns of setup.
+
+Buffers and banks
+~~~~~~~~~~~~~~~~~
+
+The RE buffer holds two subframes of 168 REs, 336 of its 512 words. At K = 2560 a soft bank holds a quarter of each of the three streams, 3 x 640 = 1920 values or 480 words, and bank 3 adds the 12 tail values in words 480 to 491, 492 words of 512. An extrinsic bank holds Q = 640 values of its 1024 words. The hard-decision buffer holds 2560 bits in 80 words.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The macros present read data after the falling edge of their clock, so the read register beside the macro has half a period, 4.81 ns. The macro's clock-to-output is about 0.41 ns in its typical view, 0.91 ns with the 2.2 derate. With the 0.29 ns uncertainty and about 0.21 ns of setup, about 3.4 ns remain for the wire from the pin to the register. That is why no logic stands between a read pin and its register.
+
+Crossbars
+~~~~~~~~~
+
+The systematic and extrinsic crossbars connect the engines of all four stripes to the banks of all four, a span of about 2.3 mm. Address and data each get a register stage at the centre, so that each leg is about half the span.
+
+Uplink bus
+~~~~~~~~~~
+
+The uplink transmitter's 128-bit sample bus and its valid cross from the west edge to the east edge through exactly two register stages of ours, which makes three cycles from the sending register to the receiving one. The input and output delays are 4.3 ns each, so the first stage stands near the west edge and the second near the east edge, and the path between them spans about 2.9 mm. In the platform's extraction settings met3 has about 0.16 ohm and 0.21 fF per um, about 0.45 kohm and 0.62 pF over that span. With repeaters about every millimetre for the 0.75 ns slew limit, we expect about 2 ns, which leaves most of the period.
+
+The bus needs 129 horizontal tracks in the corridor. At the met3 pitch of 0.68 um the 80 um corridor has 117, and the double-width trunk takes about three of them. The remaining 15 or so bus signals run on met1 within the north row's 15 um keep-out band, where no cells stand and met1 has about 30 free tracks between the rails.
+
+Outline
+~~~~~~~
+
+The nine 512x32 macros measure 683.1 x 416.5 um and the four 1024x8 macros 455.3 x 446.5 um, 3.37 mm2 together, and their keep-out rings add 0.42 mm2. The requirement's figure of about 3.2 mm2 for the macros is below their LEF size. With the estimated 1.08 mm2 of cells at 56%, the die is 3.37 + 0.42 + 1.08 / 0.56 = 5.72 mm2, about 3030 x 1894 um at 1.6:1. That is above the requirement's estimate of 5.3 mm2 because of the macros' real size and their rings.
+
+The rows set a minimum. Four 512x32 macros with three gaps of 58 um and the outer keep-outs need about 2950 um of width, which is 5.44 mm2 at 1.6:1. The 56% outline comes out smaller than that below about 0.92 mm2 of cells, which includes P = 1 and 2. The macro arrangement then changes at RTL freeze, and the utilization rule stays.
+
+Between the two rows, the corridor, the middle and the channel along the south row leave about 1.65 mm2 free for cells once the RE buffer, the extrinsic banks and all keep-outs are taken off. If they hold 96% of the cells, as the first estimate of the edge strips and row gaps gives, their average density is about 63%, close to the 65% limit. The region report at the first global placement decides whether the strips must take more of the logic.

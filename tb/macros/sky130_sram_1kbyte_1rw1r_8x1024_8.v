@@ -5,7 +5,7 @@
 // macro can tell apart. A read that meets a write to the same word at the
 // same edge returns X, and so does a port that is not read.
 `timescale 1ns/1ps
-module sky130_sram_2kbyte_1rw1r_8x1024_8 (
+module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   input         clk0,
   input         csb0,
   input         web0,
