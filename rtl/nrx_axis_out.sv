@@ -159,6 +159,6 @@ module nrx_axis_out (
   end
 
   // The read rule never lets a word arrive while the skid register is full
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && data_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_valid && data_valid));
 
 endmodule

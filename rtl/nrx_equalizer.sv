@@ -297,7 +297,7 @@ module nrx_equalizer (
 
   // A pair starts only with room for its four values
   property fifo_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       rounded_valid |-> fifo_count != 4'd8 || pop;
   endproperty
   assert property (fifo_room);

@@ -171,14 +171,14 @@ module nrx_fe_rmw (
   end
 
   property collision_forwarded;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       $past(collision != 4'd0, 3) |-> hit_word[3];
   endproperty
   assert property (collision_forwarded);
 
   // hit_word[3] compares with the value written at the same edge as its read
   property distance_three;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (stage_valid[3] && hit_word[3]) |-> (done_valid[3] && done_bank[3] == stage_bank[3] && done_word[3] == stage_word[3]);
   endproperty
   assert property (distance_three);

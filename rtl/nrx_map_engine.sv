@@ -508,13 +508,13 @@ module nrx_map_engine (
   // always less than half the range apart (design review DR1).
   localparam logic [12:0] SPREAD_LIMIT = 13'd1666;
 
-  a_alpha_spread: assert property (@(posedge engine_clk) disable iff (!rst_n)
+  a_alpha_spread: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1)
     !alpha_valid_d[2] || (spread(alpha) <= SPREAD_LIMIT));
 
-  a_beta_spread: assert property (@(posedge engine_clk) disable iff (!rst_n)
+  a_beta_spread: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1)
     !beta_valid_d[2] || (spread(beta) <= SPREAD_LIMIT));
 
-  a_acquire_spread: assert property (@(posedge engine_clk) disable iff (!rst_n)
+  a_acquire_spread: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1)
     !acquire_valid || (spread(acquire) <= SPREAD_LIMIT));
 
 endmodule

@@ -126,7 +126,7 @@ module nrx_re_input (
 
   // A subframe is never written into a half that still waits for processing
   property free_half;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       store |-> !full[write_half];
   endproperty
   assert property (free_half);

@@ -194,6 +194,6 @@ module nrx_scheduler
   end
 
   // The front end never starts a new block on a held process
-  assert property (@(posedge clk) disable iff (!rst_n) !(nb_load && proc_held[nb_proc]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(nb_load && proc_held[nb_proc]));
 
 endmodule

@@ -75,7 +75,7 @@ module nrx_soft_buffer (
 
   // The scheduler never lets the combiner and the decoder share a owner
   property separate_owners;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (dec_valid && (cb_rd_en != 4'd0 || cb_wr_en != 4'd0)) |-> cb_proc != dec_proc;
   endproperty
   assert property (separate_owners);
