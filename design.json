@@ -73,7 +73,8 @@
       "+test=config_rewrite +seed=8",
       "+test=stall +seed=9",
       "+test=second_review +seed=10",
-      "+test=packet_resets +seed=11"
+      "+test=packet_resets +seed=11",
+      "+test=margins +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
