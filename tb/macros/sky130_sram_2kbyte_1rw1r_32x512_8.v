@@ -3,7 +3,8 @@
 // written at the falling edge, as in the kit's model. Read data changes at
 // the falling edge rather than 3 ns after it, which no register beside the
 // macro can tell apart. A read that meets a write to the same word at the
-// same edge returns X, and so does a port that is not read.
+// same edge returns the inverse of the old word, so that a design relying on
+// it fails in two-state simulation too. A port that is not read returns X.
 `timescale 1ns/1ps
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
@@ -59,7 +60,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   always @(negedge clk1) begin
     if (!csb1_reg) begin
-      dout1 <= (collide ? 32'bx : mem[addr1_reg]);
+      dout1 <= (collide ? ~mem[addr1_reg] : mem[addr1_reg]);
     end else begin
       dout1 <= 32'bx;
     end
