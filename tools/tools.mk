@@ -1,0 +1,61 @@
+# Team tools behind the project's make targets: synthesis by gatesyn, layout by
+# laypnr (OpenROAD's commands), equivalence by eqcheck
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+
+ENGINES  ?= 4
+SYNTH_DIR     := build/flow/synth/engines$(ENGINES)
+SYNTH_NETLIST := $(SYNTH_DIR)/nrx.v
+SRAM_LIB_DIR  := build/flow/lib
+
+# The layout flow runs on laypnr in place of openroad
+export OPENROAD_EXE := $(LAYPNR)
+PNR_SHELL := $(LAYPNR) -no_init -exit
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/nrx_common.sdc \
+		$(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(ENGINES) $(SRAM_LIB_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "^Note: \[FLOW-040\]|^cells |^registers |^area |^worst slack" $(SYNTH_DIR)/synth.log
+
+# Reference of the RTL and the equivalence job for the synthesized netlist
+EQ_DIR := $(SYNTH_DIR)/eq
+
+.PHONY: eqcheck-synth
+eqcheck-synth: $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top nrx -G ENGINES=$(ENGINES) \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib \
+		--findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@KIT@|$(PDK_ROOT)/sky130A/libs.ref|g' -e 's|@SRAM@|$(abspath $(SRAM_LIB_DIR))|g' \
+		tools/eqcheck_synth.yaml > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml
+
+# Equivalence of the placed netlist with the RTL, in the functional mode:
+# scan_en held at 0 and the scan outputs taken off both designs
+PLACE_EQ_DIR := build/flow/eq_place
+
+.PHONY: eqcheck-place
+eqcheck-place: build/flow/nrx_placed.def
+	rm -rf $(PLACE_EQ_DIR) && mkdir -p $(PLACE_EQ_DIR)/in
+	NRX_ODB=$(abspath build/flow/orfs/results/sky130hd/nrx/base/3_6_place_repair_timing.odb) \
+		NRX_NETLIST=$(PLACE_EQ_DIR)/placed.v $(PNR_SHELL) flow/write_netlist.tcl
+	$(PYTHON) tools/drop_port.py $(PLACE_EQ_DIR)/placed.v scan_out $(PLACE_EQ_DIR)/in/net.v
+	$(GATESYN) ref --top nrx -G ENGINES=$(ENGINES) --remove-port scan_out \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib \
+		--findings $(PLACE_EQ_DIR)/in/ref.found -o $(PLACE_EQ_DIR)/in/ref.v $(RTL_FILES)
+	sed -e 's|@KIT@|$(PDK_ROOT)/sky130A/libs.ref|g' -e 's|@SRAM@|$(abspath $(SRAM_LIB_DIR))|g' \
+		tools/eqcheck_place.yaml > $(PLACE_EQ_DIR)/job.yaml
+	cd "$$(realpath $(PLACE_EQ_DIR))" && $(EQCHECK) --config job.yaml
