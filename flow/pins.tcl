@@ -1,0 +1,37 @@
+# Pin sides by interface: the RE stream, ring, clocks and resets north, the
+# AXI4-Stream, HARQ status and test south, the uplink bus west to east
+# across the corridor below the north row
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+
+# Corridor height from the north row of soft banks. Each side of the bus
+# has 129 pins, about 90 um of met3 tracks, so their region reaches 30 um
+# past the corridor into the row band.
+set north_row_y $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+  if {[$inst getOrient] ne "R0"} continue
+  set north_row_y [expr {min($north_row_y, double([[$inst getBBox] yMin]) / $dbu)}]
+}
+set corridor_low [expr {$north_row_y - 110}]
+set corridor_high [expr {$north_row_y + 30}]
+set middle [expr {$die_width / 2}]
+
+# North: RE stream with core_clk at the middle gap, ring to its west
+set_io_pin_constraint -region top:[expr {$middle - 80}]-[expr {$middle + 80}] \
+  -pin_names {re_data[*] re_first re_user[*] re_valid re_ready core_clk core_rst_n}
+set_io_pin_constraint -region top:[expr {$middle - 220}]-[expr {$middle - 90}] \
+  -pin_names {ring_rx_data[*] ring_rx_valid ring_rx_last ring_tx_data[*] ring_tx_valid ring_tx_last ring_clk ring_rst_n}
+
+# South: decoded blocks and status at the middle, test along the edge
+set_io_pin_constraint -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}] \
+  -pin_names {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid m_axis_tready harq_*}
+set_io_pin_constraint -region bottom:200-[expr {$die_width - 200}] \
+  -pin_names {scan_in[*] scan_out[*] scan_en test_mode}
+
+# West and east: the uplink bus at the corridor
+set_io_pin_constraint -region left:$corridor_low-$corridor_high -pin_names {ul_in_data[*] ul_in_valid}
+set_io_pin_constraint -region right:$corridor_low-$corridor_high -pin_names {ul_out_data[*] ul_out_valid}

@@ -1,0 +1,17 @@
+run,stage,engines,die_um,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2,record
+synth-e1,synthesis,1,,46089,-0.60,,,,,0.593,engines.rst
+synth-e2,synthesis,2,,60669,-0.39,,,,,0.801,engines.rst
+synth-e4,synthesis,4,,90335,-0.40,,,,,1.222,engines.rst
+synth2-e1,synthesis,1,,41350,0.01,,,,,0.524,engines.rst
+synth2-e2,synthesis,2,,55290,0.01,,,,,0.706,engines.rst
+synth2-e4,synthesis,4,,84364,0.07,,,,,1.062,engines.rst
+place-0,placement,4,3030 x 1894,88594,-13.517,-3716.3,0.159,,,1.712,place_repair.rst
+place-1,placement,4,3030 x 1894,89406,-0.569,-42.2,0.075,,,1.749,place_repair.rst
+place-2,placement,4,3030 x 1894,90306,-0.244,-1.2,0.157,,,1.748,sram_registers.rst
+outline-3200,placement,4,3200 x 2000,90306,0.047,0.0,0.145,,,1.816,outline.rst
+place-3,placement,4,3030 x 1894,,-0.732,-10.0,0.002,,,,sram_registers.rst
+place-4,placement,4,3030 x 1894,84364,-0.300,-1.8,0.053,,,1.556,sram_registers.rst
+place-5,placement,4,3030 x 1894,84364,0.211,0.0,0.051,,,1.546,scan_order.rst
+place-6,placement,4,3030 x 1894,84364,0.246,0.0,0.050,,,1.544,place_repair.rst
+outline-3120,placement,4,3120 x 1950,84364,0.157,0.0,0.053,,,1.548,outline.rst
+place-7,placement,4,3030 x 1894,84364,0.119,0.0,0.050,,,1.530,sram_registers.rst
