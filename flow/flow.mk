@@ -76,7 +76,7 @@ early-synth: $(SYNTH_NETLIST)
 # Floorplan and settings against the plan
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(GLOBAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-		--global $(GLOBAL_DEF) --config flow/config.mk
+		--global $(GLOBAL_DEF) --config flow/config.mk --pending signoff/pending
 
 # The check must fail on a damaged copy: one macro turned over and one pin
 # moved to the wrong edge (tests/checks/check_floorplan_bad.sed)

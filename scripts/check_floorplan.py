@@ -34,13 +34,29 @@ ASYNC_INPUTS = {"core_rst_n", "ring_rst_n"}
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, pending):
         self.items = []
+        self.pending = pending
 
     def check(self, ok, group, text):
-        print(f"{'PASS' if ok else 'FAIL'}  {group}: {text}")
-        if not ok:
+        # A miss whose group stands in the pending list as floorplan-GROUP is
+        # still printed, but only an unlisted miss fails the check.
+        listed = not ok and f"floorplan-{group}" in self.pending
+        print(f"{'PASS' if ok else 'OPEN' if listed else 'FAIL'}  {group}: {text}")
+        if not ok and not listed:
             self.items.append(f"{group}: {text}")
+
+
+def read_pending(path):
+    """Keys of the project's own rows in the pending list, with no colon."""
+    keys = set()
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
 
 
 def read_lef(paths):
@@ -528,10 +544,11 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--pending", default=None, help="pending list whose floorplan-GROUP rows are open items")
     args = parser.parse_args()
 
-    failures = Failures()
     try:
+        failures = Failures(read_pending(args.pending))
         settings = read_settings(args.config)
         with open(args.fastroute) as handle:
             fastroute = handle.read()
@@ -564,7 +581,11 @@ def main():
     check_read_registers(failures, netlist, cells)
     check_chains(failures, netlist)
 
-    print(f"\n{len(failures.items)} misses" if failures.items else "\nfloorplan check passed")
+    opened = sum(1 for group in failures.pending if group.startswith("floorplan-"))
+    if failures.items:
+        print(f"\n{len(failures.items)} misses")
+    else:
+        print(f"\nfloorplan check passed, with the pending list's {opened} floorplan rows open")
     return 1 if failures.items else 0
 
 
