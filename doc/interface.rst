@@ -162,7 +162,7 @@ Once ``m_axis_tvalid`` is high, it stays high and ``tdata``, ``tkeep``, ``tlast`
 HARQ status
 -----------
 
-Every decode attempt ends with one ``harq_valid`` pulse. For an attempt that passes its CRC, the pulse comes before the block's first word is offered on ``m_axis``. Status pulses come in the order in which the attempts end, and the block of an attempt is always sent completely before a later attempt starts.
+Every decode attempt ends with one ``harq_valid`` pulse. ``harq_proc``, ``harq_crc_ok`` and ``harq_iterations`` keep the values of the last attempt between pulses, and are 0 after a core reset. ``harq_iterations`` is the number of iterations run, which is ``max_iterations`` (as limited in the register map) unless early stop ended the attempt sooner. For an attempt that passes its CRC, the pulse comes before the block's first word is offered on ``m_axis``. Status pulses come in the order in which the attempts end, and the block of an attempt is always sent completely before a later attempt starts.
 
 An attempt passes only when the CRC-24A of the hard decisions is zero and no log-likelihood ratio of the attempt's last decision was exactly 0. After a pass, the process ignores its subframes until the next ``new_block``. After a failed attempt, the process goes on accumulating.
 
@@ -254,7 +254,7 @@ Register map
      - 0
      - [0] global set, [1] set 0 and [2] set 1 written but not yet taken by the core; [3] ``core_up``, the core is out of reset and holds the sets
 
-The reset values are those of K = 40 (f1 = 3, f2 = 10) with one subframe and one transmission per codeword.
+The reset values are those of K = 40 (f1 = 3, f2 = 10) with one subframe and one transmission per codeword. ``f1`` and ``f2`` must be the pair that the standard's QPP table (TS 36.212, table 5.1.3-3) gives for ``K``. The decoder relies on f2 being even and K a multiple of 8, as they are in that table. Other values, and values outside the ranges listed above, give undefined decoded data and status.
 
 The three sets (``GLOBAL`` with ``GAP_LIMIT``, set 0, set 1) are sent to the core after each write to one of their registers, one set at a time. A write to a set during a transfer of that set is sent in a further transfer. A process copies its set at its next ``new_block``; the global set applies from the next subframe whose processing starts and from the next attempt. The codeword length is ``E = 304 * n_sf`` soft bits.
 

@@ -1,7 +1,7 @@
 Denovo-NRX plan
 ===============
 
-Denovo-NRX is the NB-IoT downlink shared-channel (NPDSCH) receiver of the modem chip. It takes the post-FFT resource elements (REs) of one resource block, estimates the channel of both transmit ports, removes the residual frequency drift and combines the two-port transmit diversity into QPSK soft bits. The soft bits of every repetition are added into the soft buffer of one of two HARQ processes, and after each repetition cycle a parallel turbo decoder tries the transport block. A block whose CRC passes leaves on a 32-bit AXI4-Stream to the MAC, and every attempt reports its result on the HARQ status ports.
+Denovo-NRX is the NB-IoT downlink shared-channel (NPDSCH) receiver of the modem chip. It takes the post-FFT resource elements (REs) of one resource block, estimates the channel of both transmit ports, removes the residual frequency drift and combines the two-port transmit diversity into QPSK soft bits. The soft bits of each repetition are added into the soft buffer of one of two HARQ processes, and after each repetition cycle a parallel turbo decoder tries the transport block. A block whose CRC passes leaves on a 32-bit AXI4-Stream to the MAC, and each attempt reports its result on the HARQ status ports.
 
 The block is one flat level on sky130hd, closed at 104 MHz under the long-life grade, with about 85,000 standard cells and 13 SRAM macros. Its top module and its sign-off configuration are both called ``nrx``. What is seen at the ports and registers is specified in the Denovo-NRX interface document, and this plan describes how the design produces it.
 
@@ -69,18 +69,18 @@ The engine count ``ENGINES`` (P in the formulas) sizes the decoder. We plan for 
      - core_clk
      - 600
 
-That is about 89,000 cells at P = 4, 61,000 at P = 2 and 47,000 at P = 1, so P = 4 is the count nearest the requirement's estimate. SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``nrx_sram_512x32``, ``nrx_sram_1024x8``, ``nrx_clock_gate``, ``nrx_sync`` and ``nrx_reset_sync``.
+That is about 89,000 cells at P = 4, 61,000 at P = 2 and 47,000 at P = 1. The first synthesis of the full RTL gave 90,335, 60,669 and 46,089 cells (run record "Engine count at the first synthesis"), so P = 4 is the count nearest the estimate of the requirements. SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``nrx_sram_512x32``, ``nrx_sram_1024x8``, ``nrx_clock_gate``, ``nrx_sync`` and ``nrx_reset_sync``.
 
-A subframe passes through the design in four steps. The RE input writes its 168 REs into one half of the RE buffer while the other half is being processed. The estimator then reads the 16 NRS of the subframe (8 for each port), updates its phase and channel filters and hands the estimates to the equalizer, which reads the 152 data REs back and produces 304 soft bits. The combiner takes each soft bit as it comes, descrambles it, finds its place in the circular buffer and adds it into the banks of the subframe's process. When the last subframe of a repetition cycle has been combined, the process is held and the scheduler starts a decode attempt. The decoder reads the four banks of the held process, keeps its extrinsic values in its own four banks and writes the hard decisions into the hard-decision buffer, from which the output unit sends a block that passed.
+A subframe passes through the design in four steps. The RE input writes its 168 REs into one half of the RE buffer while the other half is being processed. The estimator then reads the 16 NRS of the subframe (8 for each port), updates its phase and channel filters and hands the estimates to the equalizer, which reads the 152 data REs back and produces 304 soft bits. The combiner takes each soft bit as it comes, descrambles it, finds its place in the circular buffer and adds it into the banks of the process that the subframe belongs to. When the last subframe of a repetition cycle has been combined, the process is held and the scheduler starts a decode attempt. The decoder reads the four banks of the held process, keeps its extrinsic values in its own four banks and writes the hard decisions into the hard-decision buffer, from which the output unit sends a block that passed.
 
-The register ring runs on ring_clk. Its node holds the host's registers and sends each configuration set to the core by a handshake, and the status of both processes comes back the same way. Everything else runs on core_clk.
+The register ring runs on ring_clk. Its node holds the registers of the host and sends each configuration set to the core by a handshake, and the status of both processes comes back the same way. Everything else runs on core_clk.
 
 Subframe timing
 ~~~~~~~~~~~~~~~
 
 A subframe lasts 1 ms on air, which is 104,000 core_clk cycles, and REs come in bursts at up to one per cycle. ``re_first`` marks RE 0 of each subframe and carries the sideband ``re_user`` (process, subframe number, frame parity, new-block and scrambling-restart flags). The input aligns to ``re_first``, so a core reset in the middle of a subframe never misaligns the subframes after it.
 
-The estimator advances its accumulated phase by 14 symbol steps for every subframe that has elapsed since the last one it processed. It counts the elapsed subframes from the subframe number and the frame parity, so subframes without NPDSCH (0, 5 and 9 on the anchor carrier) are not lost. Those two fields identify a subframe only modulo 20, though, and a longer pause in reception would go unnoticed. A core_clk counter therefore also times the gap, in units of 1024 cycles, from the start of one accepted subframe to the start of the next. A subframe that follows a gap of more than ``GAP_LIMIT`` units restarts the phase and channel filters from its own NRS, and so does the first subframe after a core reset. The reset value 1016 gives 1,040,384 cycles, about ten subframes, which is halfway to the ambiguity at 20. Time that a subframe spends waiting in the RE buffer counts too. A restart after such a wait only costs the filters their history, whereas a missed multiple of 20 subframes would leave every estimate rotated by a wrong phase.
+The estimator advances its accumulated phase by 14 symbol steps for each subframe that has elapsed since the last one it processed. It counts the elapsed subframes from the subframe number and the frame parity, so subframes without NPDSCH (0, 5 and 9 on the anchor carrier) are not lost. Those two fields identify a subframe only modulo 20, though, and a longer pause in reception would go unnoticed. A core_clk counter therefore also times the gap, in units of 1024 cycles, from the start of one accepted subframe to the start of the next. A subframe that follows a gap of more than ``GAP_LIMIT`` units restarts the phase and channel filters from its own NRS, and so does the first subframe after a core reset. The reset value 1016 gives 1,040,384 cycles, about ten subframes, which is halfway to the ambiguity at 20. Time that a subframe spends waiting in the RE buffer counts too. A restart after such a wait only costs the filters their history, whereas a missed multiple of 20 subframes would leave the estimates rotated by a wrong phase.
 
 Transmission conventions
 ------------------------
@@ -96,6 +96,97 @@ NRS follow the standard (TS 36.211, section 10.2.6): in symbols 5, 6, 12 and 13,
 Transmit diversity pairs the data symbols of each OFDM symbol in subcarrier order (12 or 8 data REs give 6 or 4 pairs). For the pair x0, x1 on REs A and B, port 0 sends x0 on A and x1 on B, and port 1 sends ``-conj(x1)`` on A and ``conj(x0)`` on B, both scaled by ``1/sqrt(2)``. The receiver forms ``conj(h0)*yA + h1*conj(yB)`` for x0 and ``conj(h0)*yB - h1*conj(yA)`` for x1.
 
 Scrambling uses the Gold sequence of TS 36.211, section 7.2, with ``c_init = rnti * 2^14 + frame_odd * 2^13 + subframe * 2^9 + cell_id``, taken from the subframe that restarts it. Soft bit j of a subframe is descrambled with ``c(304*g + j)``, where g counts the groups of ``m_rep`` subframes of the process since the last restart (``g = (s - s_restart) / m_rep``, s counting subframes since ``new_block``). A set sequence bit inverts the soft value. The codeword subframe index is ``i = (s / m_rep) % n_sf``, and a repetition cycle ends with the subframe for which ``(s + 1) % (n_sf * m_rep) == 0``.
+
+Channel estimation and equalization
+-----------------------------------
+
+The estimator and the equalizer work on one subframe at a time, in integer arithmetic that the model's front end (``frontend.equalize``) repeats bit for bit. Each unit has one 16 x 16 multiplier and one CORDIC and uses them in sequence, so a subframe takes about 2,900 cycles from the start of its job to its last soft value, of which the estimator takes about 470. The estimator reads the 16 NRS once for the LS estimates and again for each pass of rotations, so it keeps only the slot sums between them. In what follows ``>>`` is an arithmetic shift (rounding towards minus infinity), ``sat16`` saturates to [-32768, 32767] and angles are 16-bit fractions of a turn, so 65536 is a full turn and angle arithmetic is modulo 2^16. The phase step is a signed 16-bit value.
+
+RE words hold I and Q as 16-bit two's complement values. The LS estimates and their sums are exact at any input level, but the estimate handed to the equalizer grows by about 2.33 and the equalizer's rotated estimate by about 3.84 against a port coefficient, and both saturate at 16 bits. A port coefficient should therefore stay below about 2^13 LSB. The model's channel uses 2048 LSB for a unit coefficient.
+
+Only subframes that the estimator processes touch its state. A dropped subframe changes nothing, and a subframe that waits in the RE buffer is estimated when it starts. The filters restart from the subframe's own NRS after a core reset and after a gap of more than ``GAP_LIMIT`` units (see Subframe timing).
+
+CORDIC
+~~~~~~
+
+The CORDIC runs 14 micro-rotations with the table ``atan(i) = round(atan(2^-i) * 65536 / (2*pi))`` for i = 0 to 13, which is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. Its x and y carry two fraction bits, so an input is multiplied by 4 first and an output is the internal value ``>> 2``. The CORDIC gain (about 1.6468) is not removed.
+
+A rotation of (x, y) by angle a first turns by the nearest quarter turn, ``q = ((a + 8192) >> 14) % 4``, which maps (x, y) to (x, y), (-y, x), (-x, -y) or (y, -x), and leaves ``z = a - 16384*q`` as a signed value from -8192 to 8191. Micro-rotation i then gives ``(x - (y >> i), y + (x >> i), z - atan(i))`` when z is 0 or more and ``(x + (y >> i), y - (x >> i), z + atan(i))`` otherwise.
+
+The angle of (x, y) starts from z = 0, or from z = 32768 with (x, y) negated when x is negative. Micro-rotation i then gives ``(x + (y >> i), y - (x >> i), z + atan(i))`` when y is 0 or more and ``(x - (y >> i), y + (x >> i), z - atan(i))`` otherwise, and the angle is z modulo 2^16.
+
+LS estimates and noise
+~~~~~~~~~~~~~~~~~~~~~~
+
+The NRS sequence bits of each NRS symbol are c(218) to c(221) of the sequence given under Transmission conventions. The RTL computes them from ``c_init`` as the parity of ``c_init`` under four fixed masks, XORed with the fixed x1 bits. For the NRS RE m (0 or 1) of port p in symbol l, with ``s0 = 1 - 2*c(218 + 2m)`` and ``s1 = 1 - 2*c(219 + 2m)``, the LS estimate is exact:
+
+``LS = (s0*I + s1*Q, s0*Q - s1*I)``
+
+This is the channel times sqrt(2). For each port and NRS symbol the estimator keeps the sum ``T(p, l) = LS(m=0) + LS(m=1)``. The difference ``D = LS(m=0) - LS(m=1)`` of the two subcarriers measures the noise, and the subframe's noise measure is the sum over both ports and the four symbols of ``sat16(D_I >> 2)^2 + sat16(D_Q >> 2)^2``. For a flat channel its mean is twice the complex noise variance of an RE in LSB^2.
+
+Phase step
+~~~~~~~~~~
+
+The two slots of a port are seven symbols apart. With ``S(p, t) = sat16((T(p, 7t+5) + T(p, 7t+6)) >> 3)`` for slot t, the correlation ``C = S(p=0, 1)*conj(S(p=0, 0)) + S(p=1, 1)*conj(S(p=1, 0))`` is exact. Both parts of C are then halved together (``>> 1``) until each lies in [-2^18, 2^18), and the CORDIC gives its angle psi, which is seven steps.
+
+The filters count the subframes n since the last restart (0 at the restart, then ``min(n + 1, 255)``). After a restart they follow a running mean, with the weights below, and then keep their final weights. We filter the slot angle down to 1/256 because the accumulated phase integrates every error of the step, and a residual frequency offset hardly changes between subframes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 0
+     - 1, 2
+     - 3 to 6
+     - 7 to 14
+     - 15 and more
+   * - Slot angle filter shift ``ws``
+     - restart
+     - 1
+     - 2
+     - 3
+     - ``min(floor(log2(n + 1)), 8)``
+   * - Channel and noise filter shift ``w``
+     - restart
+     - 1
+     - 2
+     - 3
+     - 3
+
+The filtered slot angle A has 24 bits, 8 of them fraction. At a restart ``A = 256*psi``, and otherwise ``A = A + (wrap24(256*psi - A) >> ws)``, modulo 2^24, where wrap24 takes the difference as a signed 24-bit value. The step is ``step = ((A >> 8) * 9362 + 32768) >> 16``, since 9362 is 2^16 / 7 rounded.
+
+Accumulated phase
+~~~~~~~~~~~~~~~~~
+
+The phase theta belongs to symbol 0 of the subframe. It is 0 at a restart. Otherwise, before the correction below, with ``a = 10*frame_odd + subframe`` and the previous processed subframe's a', the subframe has ``d = (a - a') % 20`` subframes of distance, where 0 counts as 20, and ``theta = theta' + 14*d*step``. Symbol l of the subframe has the phase ``theta + l*step``. At 50 Hz the step is 234, so from subframe 4 to subframe 6, with subframe 5 skipped, d is 2 and theta advances by 6552.
+
+Channel filter and phase correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sum T(p, l) is rotated by ``-(theta + l*step)`` and the four results of a port are added into U(p). At a restart the filter H(p) takes U(p) directly.
+
+Otherwise the estimator first measures how far the accumulated phase has strayed. A step that is a little wrong makes theta drift steadily, and the channel filter would then lag the drift by about seven subframes' worth. With ``u = sat16(U >> 2)`` and ``h = sat16(H >> 2)`` per part, the error vector ``E = u(p=0)*conj(h(p=0)) + u(p=1)*conj(h(p=1))`` is exact, it is halved until both parts lie in [-2^18, 2^18) as C is, and its angle e (signed) gives the corrections:
+
+* ``theta = theta + (e >> 1)``
+* ``A = A + 32*e``, modulo 2^24, which acts on the step from the next subframe on
+
+The sums T are then rotated again with the corrected theta and the same step, and these U(p) go into the filter, ``H = H + ((U - H) >> w)`` for I and Q. This is a second-order loop around the channel filter. In the model's channel at 8 dB and 50 Hz, over two K = 2560 codewords sent four times each, it left 952 soft values of the wrong sign where the open loop left 2,309, and integral gains of 128 and more made it unstable. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
+
+The estimator hands the equalizer ``h(p) = sat16(H(p) >> 3)``, theta, the step and the shift ``clamp(bits(F) - 3 + soft_shift, 0, 31)``, where bits(F) is the number of bits of F (0 for 0) and ``soft_shift`` is signed.
+
+Equalizer and soft values
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For symbol l the equalizer rotates both estimates by ``theta + l*step``, ``g(p) = sat16(rotate(h(p)))``. This is the same as derotating every data RE of the symbol, and takes 28 rotations a subframe instead of 152. For a pair on REs A and B it forms four exact sums (at most 34 bits):
+
+* ``z0_I = g0_I*A_I + g0_Q*A_Q + g1_I*B_I + g1_Q*B_Q``
+* ``z0_Q = g0_I*A_Q - g0_Q*A_I + g1_Q*B_I - g1_I*B_Q``
+* ``z1_I = g0_I*B_I + g0_Q*B_Q - g1_I*A_I - g1_Q*A_Q``
+* ``z1_Q = g0_I*B_Q - g0_Q*B_I - g1_Q*A_I + g1_I*A_Q``
+
+These are the real and imaginary parts of ``conj(h0)*yA + h1*conj(yB)`` and ``conj(h0)*yB - h1*conj(yA)``. Each sum z gives the soft value ``clamp((z + 2^(shift-1)) >> shift, -31, 31)``, or ``clamp(z, -31, 31)`` when the shift is 0. The values of a pair leave in the order z0_I, z0_Q, z1_I, z1_Q, which is codeword-bit order.
+
+The shift holds the scale of the soft values to the noise. The rotated estimate is about 3.84 times the port coefficient, so the log-likelihood ratio of a bit is about ``2*z / (3.84*sigma^2)``, with sigma^2 the complex noise variance in LSB^2, and F is about ``2*sigma^2``. A shift of ``bits(F) - 3`` therefore gives between 4 and 8 soft-value units per unit of LLR, so a 6-bit value saturates at an LLR of about 4 to 8 and an 8-bit sum at about 16 to 32. ``soft_shift`` moves the scale by factors of two. On a noiseless input F is near 0, the shift is 0 and every value saturates.
 
 Rate matching and soft buffer
 -----------------------------
@@ -164,64 +255,70 @@ All 13 macros are dual-port memories of the kit with a read-write port 0 and a r
      - Decoder writes
      - Decoder reads
 
-The bank, word and lane of every soft value are given in the section Rate matching and soft buffer. The four banks of a process belong either to the combiner or to the decoder, never to both at once, and the scheduler sets which. The soft buffer unit only selects the port signals of each bank from one owner or the other. The extrinsic banks serve one attempt at a time and are not cleared between attempts, because the first half-iteration of an attempt takes La as 0 whatever they hold. The estimator and the equalizer read the RE buffer in separate phases of a subframe, so they share port 1 through a multiplexer.
+The bank, word and lane of each soft value are given in the section Rate matching and soft buffer. The four banks of a process belong either to the combiner or to the decoder, never to both at once, and the scheduler sets which. The soft buffer unit only selects the port signals of each bank from one owner or the other. The extrinsic banks serve one attempt at a time and are not cleared between attempts, because the first half-iteration of an attempt takes La as 0 whatever they hold. The estimator and the equalizer read the RE buffer in separate phases of a subframe, so they share port 1 through a multiplexer.
 
 The hard-decision buffer is not a macro. It is 80 words of 32 bits in flip-flops inside ``nrx_turbo``, with bit b of word w holding a(32w + b). Each first half-iteration writes it, the CRC reads it during the following second half-iteration, and the output unit reads it one word a cycle after a pass. It keeps the block until the next attempt starts.
 
 Read and write of one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read and a write of the same word through the two ports, presented in the same cycle, reach the array at the same falling edge. The macro's read data is then undefined (the simulation model returns X for the whole word), so the design never uses it. A read presented one cycle after the write returns the new data, and a read presented one cycle before returns the old data.
+A read and a write of the same word through the two ports, presented in the same cycle, reach the array at the same falling edge. The read data is then undefined, so the design does not use it. The simulation models return the inverse of the old word in that case, so that a missing forward fails in two-state simulation as well. A read presented one cycle after the write returns the new data, and a read presented one cycle before returns the old data.
 
-The combiner adds each soft value into its word by a read-modify-write and must write the sum back within four cycles of the value's arrival. Consecutive soft values often share a word. In the systematic part of the circular buffer a value shares its word with the one before it. In the parity part the two parity streams alternate, so a value shares its word with the one two before it, or three before it when a NULL position lies between. For example, one codeword of 3040 values at K = 2560 holds 1,800 such pairs at distance 1, 1,676 at distance 2 and 600 at distance 3. The two values of such a pair always lie in different byte lanes, because a word holds four values of one stream whose indices differ by 32 within one block of 128. A value at distance 3 reads its word at the edge of the earlier value's write, though, and the macro's data is then unusable for every lane. The combiner therefore keeps the words that are still in its pipeline, each with its pending sum merged in, and a later value for the same word takes the newest of these instead of the macro's data. Writes are byte-masked, so a value changes only its own lane.
+The combiner adds each soft value into its word by a read-modify-write and must write the sum back within four cycles of its arrival. Consecutive soft values often share a word. In the systematic part of the circular buffer a value shares its word with the one before it. In the parity part the two parity streams alternate, so a value shares its word with the one two before it, or three before it when a NULL position lies between. For example, one codeword of 3040 values at K = 2560 holds 1,800 such pairs at distance 1, 1,676 at distance 2 and 600 at distance 3. The two values of such a pair always lie in different byte lanes, because a word holds four values of one stream whose indices differ by 32 within one block of 128. A value at distance 3 reads its word at the edge of the write of the earlier value, though, and the read data is then unusable for all four lanes.
+
+The combiner handles this in a pipeline of four stages. A value presents its read in the cycle it arrives, gets its word back three cycles later, adds itself to its lane with saturation and presents the byte-masked write in that same cycle, which the macro samples at the end of the next. At distance 1 or 2 the read returned the word from before the earlier write, so the earlier values' lanes are patched in from their pending sums. At distance 3 the read is unusable, so the value takes the whole word as it stood after the earlier write, which the combiner keeps for three cycles, and the sums at distances 1 and 2 are patched in on top. Hits are found one stage ahead so that the add stage stays short. A value at distance 4 or more reads after the earlier write and needs nothing. Writes are byte-masked, so a value changes only its own lane. A new block first clears the four banks of its process, one word of each bank a cycle for 512 cycles.
 
 Decode schedule
 ---------------
 
-An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the window's end, and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes each step's metrics, taken relative to state 0, into a store of 32 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic sums run in a pipeline of six stages beside the recursions.
+An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window, and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes the metrics of every even step, taken relative to state 0, into a store of 16 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
 
-A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows, W + 2L cycles when W is a multiple of 32, plus at most 16 cycles of pipeline latency in the SRAM reads, the crossbars and the extrinsic stage. The last window of a segment may be shorter, and its period is still 32 cycles.
+A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles.
 
-In the natural half engine j reads the systematic and parity-1 values and the extrinsic values of its own quarter of the block. At P = 4 that is bank j, and at P = 2 or 1 an engine passes through two or four banks in turn. In the interleaved half engine j reads, at step i, the systematic value and the extrinsic value at ``Pi(i)`` and writes the new extrinsic value back to the same address later. The QPP interleaver is contention-free for any window that divides K, so in every cycle the P engines address P different banks, for the reads as well as for the delayed writes, because every engine delays its writes by the same number of cycles. The reads go through a crossbar of P engines to four banks for the systematic stream and another for the extrinsic values, and the writes through a third. Parity 2 is read at step i from the engine's own bank. Each engine steps its address with two modular additions a cycle, ``Pi(i+1) = Pi(i) + g(i)`` and ``g(i+1) = g(i) + 2*f2``, both modulo K.
+All engines run in lockstep, at the same step t of their segments, so one index sequence serves them all. In the natural half engine j reads index t + jW, which lies in bank j at P = 4 (banks 2j and 2j + 1 in turn at P = 2, and all four in turn at P = 1), at the same offset as the other engines. In the interleaved half the index of engine j is ``Pi(t + jW)``. Because f2 is even and K a multiple of 8, that equals ``Pi(t) + f1*j*K/4`` modulo K, so all engines again read the same offset, and the bank of engine j is the bank of ``Pi(t)`` moved by j places (by -j places when f1 is 3 modulo 4 at P = 4). This is the contention-free property of the QPP interleaver in explicit form. It holds for the reads and for the writes, which follow the reads by a fixed delay. Parity 2 is read at the natural index from the engine's own bank.
 
-The hard decisions of each first half-iteration go to the hard-decision buffer, and the CRC-24A runs over it 32 bits a cycle during the second half-iteration. That takes 80 cycles at K = 2560, against a half-iteration of 720 at P = 4. A CRC pass counts only if no log-likelihood ratio of the decision was exactly 0. Without that rule an all-zero soft buffer would pass: every LLR is then 0, every hard decision is 0, and the all-zero block has a CRC-24A remainder of 0. Such an attempt fails instead, and the process goes on accumulating.
+Three index sequences therefore serve the whole decoder: one for the systematic and extrinsic reads, one for the parity reads and one for the extrinsic writes. Each produces the windows in order, each from its last step to its first. A forward stepper runs one window ahead with the two modular additions ``Pi(i+1) = Pi(i) + g(i)`` and ``g(i+1) = g(i) + 2*f2``, and at the end of each window hands the top index of the window to a backward stepper, which steps down by the matching subtractions. The read address goes to all four banks alike, and the data of each bank is registered at the centre. Each engine takes the byte of its bank through a four-way selection and each extrinsic bank takes the value of its engine through another, so the crossbars reduce to rotations by a bank number that changes once a step.
 
-The engines use max-log-MAP with the extrinsic values scaled by 0.75. A log-MAP correction term goes in only if the error-rate comparison of the reference model asks for one. It would then be the shift-and-add piecewise-linear approximation of "Implementation of the logarithmic sigmoid function on a FPGA" (section on mathematical approximations of the sigmoid function), placed so that the add-compare-select loop stays one cycle.
+The hard decisions of each first half-iteration go to the hard-decision buffer, and the CRC-24A runs over it 32 bits a cycle during the second half-iteration. That takes 80 cycles at K = 2560, against a half-iteration of 721 at P = 4. A CRC pass counts only if no log-likelihood ratio of the decision was exactly 0. Without that rule an all-zero soft buffer would pass, because all LLRs are then 0, so are all hard decisions, and the all-zero block has a CRC-24A remainder of 0. Such an attempt fails instead, and the process goes on accumulating.
+
+The engines use max-log-MAP with the extrinsic values scaled by 0.75. A log-MAP correction term goes in only if the error-rate comparison of the reference model asks for one. It would then be the shift-and-add piecewise-linear approximation of "Implementation of the logarithmic sigmoid function on a FPGA" (section on mathematical approximations of the sigmoid function), placed so that the add-compare-select loop stays one cycle. The model's error-rate study (its record "Decoder error-rate study") compares the bit-exact decoder with floating-point log-MAP on the same noise, at K = 2560 (E = 3040) and K = 40 (E = 304). The decoder stays within 0.12 dB of log-MAP at block error rates of 0.1 and 0.01 at both sizes, against the 0.3 dB that would justify a correction term, so the engines have none and the add-compare-select loop is a plain maximum.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The requirements allow one eight-iteration attempt on the largest block at most 44,000 / P + 1,000 cycles. An attempt is 16 half-iterations plus at most 200 cycles for its start, the last CRC and the status. With L = 32 and K = 2560:
+The requirements allow one eight-iteration attempt on the largest block at most 44,000 / P + 1,000 cycles. The first estimate of the plan gave each half-iteration W + 2L steps and 16 cycles of pipeline, and the attempt 200 cycles for its start, the CRC and the status. The RTL's half-iteration takes one cycle more, and the rest takes less.
+
+An attempt starts with 4 cycles of setup and 36 cycles in which the forward stepper of the interleaver is primed and the 12 tail values are read. Each half-iteration then takes H = 32 x ceil(W / 32) + 81 cycles: one period of 32 cycles for each window, two more periods for the alpha and beta recursions to finish, and 17 cycles for the SRAM reads, the centre registers and the extrinsic pipeline. The CRC of a first half-iteration starts 32 cycles into the following second half-iteration and takes one cycle for each of the ceil(K / 32) words, plus four. An attempt ends as soon as the CRC of its last first half-iteration is known, so its last second half-iteration stops early. Its extrinsic values would serve no further half-iteration. An attempt of n iterations therefore takes 75 + (2n - 1) x H + ceil(K / 32) cycles from the decoder's start to its end, which matches the counts that the decoder's unit testbench prints (190 cycles for one iteration at K = 40 and P = 4). With early stop off at K = 2560:
 
 .. list-table::
    :header-rows: 1
 
    * - P
      - W
-     - Half-iteration (W + 2L + 16)
-     - Eight iterations (16 halves + 200)
+     - H
+     - Eight iterations
      - Budget
      - Margin
    * - 4
      - 640
-     - 720
-     - 11,720
+     - 721
+     - 10,970
      - 12,000
-     - 280
+     - 1,030
    * - 2
      - 1,280
-     - 1,360
-     - 21,960
+     - 1,361
+     - 20,570
      - 23,000
-     - 1,040
+     - 2,430
    * - 1
      - 2,560
-     - 2,640
-     - 42,440
+     - 2,641
+     - 39,770
      - 45,000
-     - 2,560
+     - 5,230
 
-The margin is smallest at the planned P = 4, where it allows about 17 extra cycles for each half-iteration. The workload run of the testbench measures one eight-iteration attempt on K = 2560 with early stop off, from the rise of the process's ``harq_busy`` bit to its ``harq_valid`` pulse, and prints ``FIGURE attempt_cycles N`` and ``FIGURE engines P``. The specification's limits hold ``attempt_cycles - (44000 / engines + 1000)`` at or below zero.
+The scheduler adds a few cycles between the end of a repetition cycle and the start of the attempt, and between the end of the attempt and its status pulse. The workload run of the testbench measures one eight-iteration attempt on K = 2560 with early stop off, from the rise of the ``harq_busy`` bit of the process to its ``harq_valid`` pulse, and prints ``FIGURE attempt_cycles N`` and ``FIGURE engines P``. The specification's limits hold ``attempt_cycles - (44000 / engines + 1000)`` at or below zero.
 
 HARQ processes
 --------------
@@ -251,21 +348,21 @@ Each of the two processes is in one of three states. The scheduler keeps them an
 
 The scheduler starts an attempt when a process is held, the decoder is idle and the output holds no undelivered block. If both processes wait, they start in the order in which their repetition cycles ended. An attempt takes K, f1 and f2 from the process's working copy, and ``max_iterations`` and ``early_stop`` from the global set at its start. At the end it gives one status pulse. On a pass the output unit then sends the block and the process becomes inactive, and on a failure the process goes back to accumulating.
 
-Because each process has its own four banks, the combiner and the decoder never meet on a bank. What the two processes share is the RE buffer. A subframe for a held process waits there, and so does every subframe behind it, to keep the order of the stream. In the worst case a subframe waits for two attempts and one block output, which is about 23,600 cycles at P = 4 and 85,000 at P = 1. Both are shorter than a subframe, so the second half of the RE buffer is always free in time while the MAC takes the output. Only a long stall on ``m_axis_tready`` can fill both halves, and ``re_ready`` then falls so that the stream stops rather than losing a block.
+Because each process has its own four banks, the combiner and the decoder do not meet on a bank. What the two processes share is the RE buffer. A subframe for a held process waits there, and so do the subframes behind it, to keep the order of the stream. In the worst case a subframe waits for two attempts and one block output, which is about 23,600 cycles at P = 4 and 85,000 at P = 1. Both are shorter than a subframe, so the second half of the RE buffer is always free in time while the MAC takes the output. Only a long stall on ``m_axis_tready`` can fill both halves, and ``re_ready`` then falls so that the stream stops rather than losing a block.
 
 Output
 ~~~~~~
 
-The output unit sends the K - 24 bits of the block as bytes, most significant bit first, 317 bytes in 80 words at K = 2560. It reads the hard-decision buffer one word ahead of its output register and keeps a skid register for the word in flight when the MAC stalls, so it sends a word in every cycle while ``m_axis_tready`` stays high. A buffer word holds a(32w) in bit 0 and the stream wants a(8i) as the most significant bit of byte i, so each byte is sent bit-reversed. Bytes past the end of the block would carry CRC bits and are sent as 0. A core reset ends a transfer at once and without ``tlast``, since an AXI4-Stream has no way to cancel a packet. ``m_axis_tuser[0]`` therefore marks the first word of every block, and a receiver discards an unfinished block when a first word arrives. Without the marker the MAC would join the rest of a cut block to the next one.
+The output unit sends the K - 24 bits of the block as bytes, most significant bit first, 317 bytes in 80 words at K = 2560. It reads the hard-decision buffer one word ahead of its output register and keeps a skid register for the word in flight when the MAC stalls, so it sends one word a cycle while ``m_axis_tready`` stays high. A buffer word holds a(32w) in bit 0 and the stream wants a(8i) as the most significant bit of byte i, so each byte is sent bit-reversed. Bytes past the end of the block would carry CRC bits and are sent as 0. A core reset ends a transfer at once and without ``tlast``, since an AXI4-Stream has no way to cancel a packet. ``m_axis_tuser[0]`` therefore marks the first word of every block, and a receiver discards an unfinished block when a first word arrives. Without the marker the MAC would join the rest of a cut block to the next one.
 
 Configuration and status crossing
 ---------------------------------
 
-The ring node holds three configuration sets: the global set (``GLOBAL`` and ``GAP_LIMIT``) and one set for each process (``K``, ``QPP``, ``RATE`` and ``RNTI``). The sets cross to the core one at a time, with the number of the set beside the data, by a four-phase handshake whose request and acknowledge pass through two-stage synchronizers and which is idle on both sides after either reset. A request that a reset cuts short can therefore never look like a new one. The core keeps a landing copy of each set, reset to the register reset values, and records which sets have arrived since its own reset. It processes no subframe until all three have arrived.
+The ring node holds three configuration sets: the global set (``GLOBAL`` and ``GAP_LIMIT``) and one set for each process (``K``, ``QPP``, ``RATE`` and ``RNTI``). The sets cross to the core one at a time, in turn from the set after the last one sent so that frequent writes to one set cannot hold back the others. Each set has its own four-phase handshake, whose request and acknowledge pass through two-stage synchronizers and which is idle on both sides after either reset, and all three share one holding register for the data. A request that a reset cuts short therefore cannot look like a new one. The core keeps a landing copy of each set, reset to the register reset values, and records which sets have arrived since its own reset. It processes no subframe until all three have arrived.
 
-Each set is sent from a holding register without reset that is loaded only while its handshake is idle. We need this because a request can already be in the core's synchronizer when a ring reset comes. The core then still captures the data, and a register that the reset cleared would give it the ring's reset values or a mix of old and reset values. With the holding register the core receives either the old or the new set, never a mix. A write to a set during its own transfer is sent in a further transfer, and the latest values always reach the core.
+The holding register has no reset and is loaded only while every handshake is idle. We need this because a request can already be in the core's synchronizer when a ring reset comes. The core then still captures the data, and a register that the reset cleared would give it the ring's reset values or a mix of old and reset values. With the holding register the core receives either the old or the new set, never a mix. The minimum reset length covers the other side's synchronizer, so that the handshake is idle on both sides again before the reset ends (see Minimum reset length). A write to a set during its own transfer is sent in a further transfer, and the latest values always reach the core.
 
-A core reset clears ``core_up``, and the ring then sends all three sets again (see Minimum reset length). A ring reset alone sends nothing, so the core keeps its working copies and goes on. The status of both processes comes back to the ring by the same kind of handshake, from a holding register without reset, whenever it changes. The first transfer after a core reset is always made, so that the ring drops the status of the abandoned run. A ring reset alone clears the ring's copy of the status, which then reads 0 until the status of a process next changes. Every signal that crosses goes either through a synchronizer or is held data whose capture follows a synchronized request. The constraints bound every crossing path by ``set_max_delay`` of at most 9.6 ns, so held data settles within one core_clk period and well before the two synchronizer stages of the request have passed.
+A core reset clears ``core_up``, and the ring then sends all three sets again (see Minimum reset length). A ring reset alone sends nothing, so the core keeps its working copies and goes on. The status of both processes comes back to the ring by the same kind of handshake, from a holding register without reset, whenever it changes. The first transfer after a core reset is always made, so that the ring drops the status of the abandoned run. A ring reset alone clears the copy of the status in the ring, which then reads 0 until the status of a process next changes. Every signal that crosses goes either through a synchronizer or is held data whose capture follows a synchronized request. The constraints bound all crossing paths by ``set_max_delay`` of at most 9.6 ns, so held data settles within one core_clk period and well before the two synchronizer stages of the request have passed.
 
 Clocks, resets and modes
 ------------------------
@@ -289,23 +386,23 @@ Clocks, resets and modes
      - 1.0 ns
      - 0.05 ns
 
-The design has two modes, ``func`` and ``shift``. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both clocks run at 25 MHz and every port is held to a 10 ns budget. Scan is full scan with 16 chains, 15 on core_clk and one on ring_clk. No chain mixes the clocks, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses both reset synchronizers, so that scan controls the resets from the pins, and opens every clock gate.
+The design has two modes, ``func`` and ``shift``. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both clocks run at 25 MHz and all ports are held to a 10 ns budget. Scan is full scan with 16 chains, 15 on core_clk and one on ring_clk. No chain mixes the clocks, and no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses both reset synchronizers, so that scan controls the resets from the pins, and opens all clock gates.
 
-The clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``nrx_clock_gate``, with their test enable on ``test_mode``. Each engine has its own gate, open while an attempt runs. Each process's combiner registers have a gate, open while that process accumulates.
+The clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``nrx_clock_gate``, with their test enable on ``test_mode``. Each engine has its own gate, open while an attempt runs. Each process's combiner registers, which keep its place in the codeword and in the scrambling sequence, have a gate that is open only while a subframe of that process is combined.
 
 Each clock has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The uplink pass-through stages have no reset, so neither reset disturbs the uplink bus. What each reset does to its own domain and to the other is specified in the Denovo-NRX interface document, section Resets.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must last until the other domain has answered it and every handshake is idle again. The longest case is a core reset during a status transfer. The reset clears the core's status request at once. The ring sees the request fall after the two stages of its synchronizer and drops its acknowledge at the next ring_clk edge, and that low acknowledge must be there by the time the core, out of reset, raises its next request. Three ring_clk stages and up to one more period for the phase between the clocks make 160 ns. A ring reset during a configuration transfer is the mirror case on core_clk and needs about 40 ns. The minimum length of 5 ring_clk periods (200 ns, 21 core_clk periods, with both clocks running) covers both with one period to spare, and the same length applies to both resets.
+A reset must last until the other domain has answered it and both handshakes are idle again. The longest case is a core reset during a status transfer. The reset clears the status request of the core at once. The ring sees the request fall after the two stages of its synchronizer and drops its acknowledge at the next ring_clk edge, and that low acknowledge must be there by the time the core, out of reset, raises its next request. Three ring_clk stages and up to one more period for the phase between the clocks make 160 ns. A ring reset during a configuration transfer is the mirror case on core_clk and needs about 40 ns. The minimum length of 5 ring_clk periods (200 ns, 21 core_clk periods, with both clocks running) covers both with one period to spare, and the same length applies to both resets.
 
 The ring learns of a core reset through ``core_up``, a level that the core clears in reset and sets again only when all three sets have arrived. The ring sends all three sets whenever it sees ``core_up`` low with nothing else to send, so this path needs no minimum length. After a ring reset the ring waits two cycles until its synchronizer holds the real level of ``core_up``, so that a ring reset alone sends nothing.
 
 Long-life grade
 ---------------
 
-The modem is qualified for fifteen years of field life, and the grade adds aging terms to the kit's slow and fast corners. It is applied by the constraints of every mode from the installed kit, and nothing in the kit is changed.
+The modem is qualified for fifteen years of field life, and the grade adds aging terms to the kit's slow and fast corners. It is applied by the constraints of each mode from the installed kit, and nothing in the kit is changed.
 
 .. list-table::
    :header-rows: 1
@@ -326,24 +423,24 @@ The modem is qualified for fifteen years of field life, and the grade adds aging
    * - SRAM macros
      - 2.2
      - 0.87
-     - The macros have a typical view only (tt, 25 C, 1.80 V). The kit's flip-flops and adders are about 2.1 times slower at ss_100C_1v60 than at typical, and with the 5% aging term that gives 2.2. Early, the 10% that a typical-only view needs and the 3% aging term give 0.90 x 0.97, about 0.87.
+     - The macros have a typical view only (tt, 25 C, 1.80 V). The flip-flops and adders of the kit are about 2.1 times slower at ss_100C_1v60 than at typical, and with the 5% aging term that gives 2.2. Early, the 10% that a typical-only view needs and the 3% aging term give 0.90 x 0.97, about 0.87.
 
-Every timing figure that rests on the SRAMs is therefore an estimate. Maximum transition is 0.75 ns on data nets and 0.40 ns on clock nets, against the library's 1.5 ns, because slow edges keep transistors longer in saturation and age them faster by hot-carrier injection. The SRAMs' address and mask pins carry a 0.04 ns limit in their Liberty that no cell of the kit meets (a ``buf_16`` beside the pin gives about 0.045 ns at ss). The registers in the wrappers drive those pins from beside the macro. The layout reads a copy of the macros' Liberty without that limit, so those pins take the macro's default of 0.5 ns, and the sign-off configuration lists them as macro pins with that reason.
+Every timing figure that rests on the SRAMs is therefore an estimate. Maximum transition is 0.75 ns on data nets and 0.40 ns on clock nets, against the 1.5 ns of the library, because slow edges keep transistors longer in saturation and age them faster by hot-carrier injection. The SRAMs' address and mask pins carry a 0.04 ns limit in their Liberty that no cell of the kit meets (a ``buf_16`` beside the pin gives about 0.045 ns at ss). The registers in the wrappers drive those pins from beside the macro. The layout reads a copy of the macros' Liberty without that limit, so those pins take the macro's default of 0.5 ns, and the sign-off configuration lists them as macro pins with that reason.
 
-Every clock net from the root down to the leaf buffers is routed on met3 and met4 at twice the minimum width and spacing. A clock net switches in every cycle and carries the highest average current of any net, so electromigration would limit its life first. The double width halves the current density, and the double spacing reduces the coupling onto the trunk. The project's trunk report lists every trunk net with its layers and widths and fails if any wire breaks the rule.
+Every clock net from the root down to the leaf buffers is routed on met3 and met4 at twice the minimum width and spacing. A clock net switches in each cycle and carries the highest average current of any net, so electromigration would limit its life first. The double width halves the current density, and the double spacing reduces the coupling onto the trunk. The project's trunk report lists each trunk net with its layers and widths and fails if any wire breaks the rule.
 
 Floorplan and clocking
 ----------------------
 
-The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline is scaled so that this is 56%, and the die area then joins the specification's limits as a goal. The first floorplan uses 3030 x 1894 um, derived in the section Sizes and margins. Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and every macro is found by its master and instance path.
+The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline is scaled so that this is 56%, and the die area then joins the specification's limits as a goal. The first floorplan uses 3030 x 1894 um, derived in the section Sizes and margins. Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin and the two uplink stages are fixed on legal sites beside their pins before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
 
 Almost all of the logic sits between two rows of soft banks, arranged in four stripes from west to east, one for each engine.
 
-* Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The row's macros stand about 58 um apart.
+* Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The macros of the row stand about 58 um apart.
 * Process 1's banks form the mirrored row (MX) along the south edge. The strip between them and the south edge holds their port-1 registers, the output unit and the status logic.
-* A corridor of about 80 um runs the full width directly below the north row. It carries the uplink bus on met3, and on met1 within the row's keep-out band, with one register stage near each end. The core_clk trunk's horizontal run has met3 tracks reserved in it. Cells may be placed in the corridor, since the middle region would otherwise hold almost all of the logic.
+* A corridor of about 80 um runs the full width directly below the north row. It carries the uplink bus on met3, and on met1 within the keep-out band of the row, with one register stage near each end. The horizontal run of the core_clk trunk has met3 tracks reserved in it. Cells may be placed in the corridor, since the middle region would otherwise hold almost all of the logic.
 * The RE buffer stands at the centre just below the corridor, under the north row's middle gap, through which the RE input arrives. It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner.
-* The four extrinsic banks stand about 80 um north of the south row, leaving a channel along it, one bank in the middle of each stripe. The two inner ones are moved outward to leave 40 um beside the RE buffer's column. Engine j fills stripe j round extrinsic bank j. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
+* The four extrinsic banks stand about 80 um north of the south row, leaving a channel along it, one bank in the middle of each stripe. The two inner ones are moved outward to leave 40 um beside the column of the RE buffer. Engine j fills stripe j round extrinsic bank j. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +458,9 @@ Almost all of the logic sits between two rows of soft banks, arranged in four st
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay of the clock tree cancels. The port registers of each interface must then sit within the sign-off window of that mean, which is 3% of the period or 500 ps in a design with macros.
 
-The core_clk root is at the north edge. Its trunk runs south through the north row's middle gap on met4, east and west along the corridor on met3, and south down each stripe on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
+The core_clk root is at the north edge. Its trunk runs south through the middle gap of the north row on met4, east and west along the corridor on met3, and south down each stripe on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
 
-The power grid has met1 rails along the rows, met4 straps and met5 straps over the whole die. Each supply has a 1.6 um met4 strap every 25.76 um and a 1.6 um met5 strap every 27.2 um. At that met4 pitch every 28 um piece of row between two row macros holds a whole strap of each supply. The SRAMs' met4 supply bars join the met5 straps through a macro grid. The grid must hold the static drop to 3% on each rail, taking every 512x32 macro at 3 mW and every 1024x8 at 2 mW, 35 mW for the 13 macros, with the logic's power from the activity of the testbench's workload run.
+The power grid has met1 rails along the rows, met4 straps and met5 straps over the whole die. Each supply has a 1.6 um met4 strap every 25.76 um and a 1.6 um met5 strap every 27.2 um. At that met4 pitch each 28 um piece of row between two row macros holds a whole strap of each supply. The SRAMs' met4 supply bars join the met5 straps through a macro grid. The grid must hold the static drop to 3% on each rail, taking each 512x32 macro at 3 mW and each 1024x8 at 2 mW, 35 mW for the 13 macros, with the power of the logic from the activity of the workload run of the testbench. A first static analysis on a placed design, with the default switching activity (0.29 W in all) and every met5 strap as a source, gave a worst drop of 4.2 mV on VDD and 4.0 mV on VSS, about 0.26% of 1.60 V (run record "Static drop of the first grid"). That figure is an estimate, because the real bumps and the workload's activity were not used and sign-off's drop check has not been run.
 
 Because the rows leave the logic between them, the project's floorplan check reports the placed cell density of each horizontal band (north strip, north row with its gaps, corridor, middle, south row and south strip) over the rows that the band holds, and no band may exceed 65% at global placement. The same check holds pin sides, macro orientations, keep-outs, scan chains, routing layers and utilization to this plan.
 
@@ -375,7 +472,7 @@ State metrics
 
 The state metrics wrap modulo 4096, so the add-compare-select loop needs no normalizing subtraction. Two metrics can be compared through the sign of their wrapped difference only while they differ by less than half the range. Channel and a-priori values are 8 bits, so the branch metrics of one step differ by at most 255 + 128 = 383. Every state of the 8-state trellis can be reached from every other in three steps, so two metrics of one step differ by at most 3 x 383 = 1149. That is above the 1024 that 11 bits could order and below the 2048 of 12 bits, so the metrics have 12 bits.
 
-The extrinsic stage adds alpha, a parity value and beta, and the alpha and beta sets wrap independently of each other. Each set is therefore first taken relative to its own state 0, modulo 4096, outside the recursion loop. The result lies within plus or minus 1149 and is sign-extended, so ``an(s) + Lp + bn(s')`` is exact within plus or minus 2,426 in 13 bits. Without that step the sums of two wrapped sets can be off by a multiple of 4096, and the extrinsic value comes out with the wrong sign. ``Le = M0 - M1`` lies within plus or minus 4,852 and ``LLR = Ls + La + Le`` within plus or minus 5,107, so both take 14 bits before the saturation.
+The extrinsic stage adds alpha, a parity value and beta, and the alpha and beta sets wrap independently of each other. Each set is therefore first taken relative to its own state 0, modulo 4096, outside the recursion loop. The result lies within plus or minus 1149 and is sign-extended, so ``an(s) + Lp + bn(s')`` is exact within plus or minus 2,426 in 13 bits. Without that step the sums of two wrapped sets can be off by a multiple of 4096, and the extrinsic value comes out with the wrong sign. ``Le = M0 - M1`` lies within plus or minus 4,852 and ``LLR = Ls + La + Le`` within plus or minus 5,107, so both take 14 bits before the saturation. The alpha of an odd step, which the extrinsic stage recomputes from the stored even step, is relative to the state 0 of that even step rather than its own. The offset is common to all eight states and cancels in ``M0 - M1``, and the values stay within plus or minus 1149 + 383 = 1,532, so 12 bits hold them without a wrap.
 
 The add-compare-select loop is one cycle by requirement. At 12 bits it is an adder, a comparator and a 2:1 multiplexer, about 6.5 ns at the slow corner with the derate. The period leaves about 8.3 ns after the 0.29 ns uncertainty, about 0.8 ns of clock-to-output and about 0.2 ns of setup.
 
@@ -397,15 +494,15 @@ The systematic and extrinsic crossbars connect the engines of all four stripes t
 Uplink bus
 ~~~~~~~~~~
 
-The uplink transmitter's 128-bit sample bus and its valid cross from the west edge to the east edge through exactly two register stages of ours, which makes three cycles from the sending register to the receiving one. The input and output delays are 4.3 ns each, so the first stage stands near the west edge and the second near the east edge, and the path between them spans about 2.9 mm. In the platform's extraction settings met3 has about 0.16 ohm and 0.21 fF per um, about 0.45 kohm and 0.62 pF over that span. With repeaters about every millimetre for the 0.75 ns slew limit, we expect about 2 ns, which leaves most of the period.
+The 128-bit sample bus of the uplink transmitter and its valid cross from the west edge to the east edge through two register stages of ours, which makes three cycles from the sending register to the receiving one. The input and output delays are 4.3 ns each, so the first stage stands near the west edge and the second near the east edge, and the path between them spans about 2.9 mm. In the extraction settings of the platform met3 has about 0.16 ohm and 0.21 fF per um, about 0.45 kohm and 0.62 pF over that span. With repeaters about 1 mm apart for the 0.75 ns slew limit, we expect about 2 ns, which leaves most of the period.
 
-The bus needs 129 horizontal tracks in the corridor. At the met3 pitch of 0.68 um the 80 um corridor has 117, and the double-width trunk takes about three of them. The remaining 15 or so bus signals run on met1 within the north row's 15 um keep-out band, where no cells stand and met1 has about 30 free tracks between the rails.
+The bus needs 129 horizontal tracks in the corridor. At the met3 pitch of 0.68 um the 80 um corridor has 117, and the double-width trunk takes about three of them. The remaining 15 or so bus signals run on met1 within the 15 um keep-out band of the north row, where no cells stand and met1 has about 30 free tracks between the rails.
 
 Outline
 ~~~~~~~
 
-The nine 512x32 macros measure 683.1 x 416.5 um and the four 1024x8 macros 455.3 x 446.5 um, 3.37 mm2 together, and their keep-out rings add 0.42 mm2. The requirement's figure of about 3.2 mm2 for the macros is below their LEF size. With the estimated 1.08 mm2 of cells at 56%, the die is 3.37 + 0.42 + 1.08 / 0.56 = 5.72 mm2, about 3030 x 1894 um at 1.6:1. That is above the requirement's estimate of 5.3 mm2 because of the macros' real size and their rings.
+The nine 512x32 macros measure 683.1 x 416.5 um and the four 1024x8 macros 455.3 x 446.5 um, 3.37 mm2 together, and their keep-out rings add 0.42 mm2. The figure of about 3.2 mm2 for the macros in the requirements is below their LEF size. With the first estimate of 1.08 mm2 of cells at 56%, the die is 3.37 + 0.42 + 1.08 / 0.56 = 5.72 mm2, about 3030 x 1894 um at 1.6:1, and the first floorplan uses that outline. That is above the estimate of 5.3 mm2 in the requirements because of the macros' real size and their rings. The netlists are larger than that first estimate. With scan flops in place the first one had 1.415 mm2 of cells, 74.8% of the room that the first outline leaves, and a later one 1.229 mm2, 65.0%. For the latest netlist the floorplan check derives about 3116 x 1948 um for 56% (about 3.37 + 0.42 + 1.23 / 0.56 = 5.99 mm2). The outline is fixed from the synthesized area at RTL freeze (run record "Outline for 56% utilization").
 
 The rows set a minimum. Four 512x32 macros with three gaps of 58 um and the outer keep-outs need about 2950 um of width, which is 5.44 mm2 at 1.6:1. The 56% outline comes out smaller than that below about 0.92 mm2 of cells, which includes P = 1 and 2. The macro arrangement then changes at RTL freeze, and the utilization rule stays.
 
-Between the two rows, the corridor, the middle and the channel along the south row leave about 1.65 mm2 free for cells once the RE buffer, the extrinsic banks and all keep-outs are taken off. If they hold 96% of the cells, as the first estimate of the edge strips and row gaps gives, their average density is about 63%, close to the 65% limit. The region report at the first global placement decides whether the strips must take more of the logic.
+Between the two rows, the corridor, the middle and the channel along the south row leave about 1.65 mm2 free for cells on the first outline once the RE buffer, the extrinsic banks and all keep-outs are taken off. If they held 96% of 1.08 mm2 of cells, their average density would be about 63%, close to the 65% limit. The first placements show that this estimate was too low. The timing-driven global placement adds 18 to 22% of cell area in buffers and sizing before the densities are taken, and the edge strips hold the read registers of both rows beside the macro pins. On outlines at 55% to 56% utilization the middle (about 70%) and both edge strips (76% to 84%) stayed above 65%, and the other bands near it. The limit of 65% is therefore not met yet, and its resolution is open.

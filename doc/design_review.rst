@@ -1,0 +1,127 @@
+Denovo-NRX design review
+========================
+
+The plan was reviewed against the requirements before any design work, by readers who had no part in it and worked concrete cases through it. Every finding below was shown with its failing case, and the plan was corrected for each. A second review of the corrected plan found five more cases, listed as SR1 to SR5. The last column names the testbench run (by its plusargs), assertion or layout run that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 25 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - State metrics of 11 bits. Once soft sums and a-priori values saturate at plus or minus 127, which is common after a few repetitions, two compared metrics can differ by 1149, more than an 11-bit wrap can order. From the second half-iteration the add-compare-select keeps the wrong path and writes full-scale extrinsic values of the wrong sign.
+     - Serious
+     - Metrics of 12 bits and extrinsic-stage sums of 13 bits, with the width derived in the plan
+     - Run ``test=sizes`` at K = 40 and 2560, with every soft value saturated to the signs of a codeword, early stop off, against the model. An assertion in the engine that two compared metrics differ by less than half the range.
+   * - DR2
+     - The RE stream has no subframe marker. A core reset while RE 100 of a subframe waits makes that RE the new RE 0, and every later subframe stays misaligned.
+     - Serious
+     - Port ``re_first`` on RE 0. After a core reset the input drops REs until ``re_first``, and each process ignores subframes until its next ``new_block``.
+     - Run ``test=resets``, with ``core_rst_n`` alone at minimum length at RE 0, 1, 100 and 167 of a subframe, with an RE offered in the first cycle after release. The next block decodes and matches the model.
+   * - DR3
+     - Configuration crossing by toggle handshake. After a reset of one side the two toggles agree or not depending on how many transfers came before, so the core may keep the reset K or load reset values under a running attempt.
+     - Serious
+     - Working copies in core_clk registers, a four-phase handshake that is idle on both sides after reset, a full resend after a core reset, and no block started until all sets have arrived
+     - Run ``test=transfer_resets``, with each reset alone and both together in each cycle of a configuration transfer, seen through the next block. Run ``test=ring``, with a ring reset during an attempt, which keeps its K.
+   * - DR4
+     - One configuration set for both processes. Writing process 1's K while process 0 accumulates or decodes changes K, f1 and f2 under process 0.
+     - Serious
+     - One set for each process, copied into that process's working registers at its ``new_block``
+     - Run ``test=config_rewrite``, with two interleaved processes of different K, each set rewritten during the other process's accumulation and attempt. Both blocks match the model.
+   * - DR5
+     - The middle region at about 81% local density while the die averages 56%, because the edge strips, the bus channel and the row gaps hold only 4% of the cells
+     - Serious
+     - Edge strips thinned to about 35 um, cells allowed in the bus corridor, and a region density report with a 65% limit at global placement
+     - Global placement of the first netlist in the planned floorplan, with the floorplan check summing placed cell area per region. Open: at the first placements the middle and both edge strips exceeded 65%, even on outlines at 55% to 56% utilization (run record "Outline for 56% utilization").
+   * - DR6
+     - The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell meets at ss (a ``buf_16`` beside the pin gives about 0.045 ns), so the slew check fails on all 282 such pins.
+     - Serious
+     - Registers beside the macros drive those pins, the constraints hold them to 0.5 ns, and the sign-off configuration lists them as macro pins with the reason
+     - Slew report at ss on the first placed database, filtered to SRAM pins, and the electrical check of sign-off
+   * - DR7
+     - A long stall on ``m_axis_tready`` loses a block. A process whose attempt waits for the output stays open to the combiner, so its next ``new_block`` clears the banks before the attempt runs.
+     - Moderate
+     - A process is held from the end of its repetition cycle until its attempt ends, and ``re_ready`` falls when the RE buffer is full
+     - Run ``test=stall``, with one process, ``n_sf`` = 1 and one transmission, ``m_axis_tready`` low for 500,000 cycles. One packet and one status for each block, in order, and ``re_ready`` low while held.
+   * - DR8
+     - The uplink pass-through stages reset with the receiver, so a core reset drops uplink samples of another block's transmission.
+     - Moderate
+     - No reset on the pass-through stages
+     - Every run checks that ``ul_out`` repeats the counting pattern on ``ul_in`` two cycles later, through the core resets of ``test=resets``. The four-state run shows ``ul_out_valid`` known two cycles after ``ul_in_valid``.
+   * - DR9
+     - The macro rows need about 2950 um of width (5.44 mm2 at 1.6:1), so at P = 1 or 2, or below about 0.92 mm2 of cells, the 56% outline is narrower than the rows. The outline of 5.7 mm2 was also 8% above the 5.3 mm2 estimate without a reason.
+     - Moderate
+     - The minimum outline and the reason for 5.7 mm2 stated in the plan. Below the minimum the macro arrangement changes at RTL freeze and the utilization rule stays.
+     - The outline computed from the synthesized area at RTL freeze with the macros placed. The flow fails on an illegal macro.
+   * - DR10
+     - South-edge outputs against a north-edge clock root. With 3.0 to 3.7 ns of insertion delay the output paths looked too short.
+     - Moderate
+     - Budgets count from the mean clock arrival, so the insertion cancels. The port registers of each interface must sit within the sign-off window of that mean.
+     - Clock latency of every port register after the clock tree, and the clocks check of sign-off
+   * - DR11
+     - The SRAMs' half-cycle margin was given as 4.2 ns without uncertainty and setup, and with a 1.15 derate, although the kit's cells slow down by 2.1 from typical to slow.
+     - Minor
+     - Macro derates of 2.2 late and 0.87 early, the margin restated as about 3.4 ns, and no logic between a read pin and its register
+     - Timing at ss from the SRAM read pins on the first placed design. The floorplan check finds each read register as the only load of its pin.
+   * - DR12
+     - The combiner skipped filler positions only. Rate matching must skip every NULL position, including the dummy padding of each sub-block interleaver (28 at K = 2560, where the first value lands on position 163, systematic index 12).
+     - Minor
+     - Every NULL position skipped, starting from k0 = 2R
+     - The model's self-test of its position map against the standard's bit selection at K = 2560 and E = 3040. The combiner's unit test, which checks the bank, word and lane of every value against a bit selection of its own. Run ``test=position_map``, with a full redundancy-version-0 pass at K = 2560 and E = 3040 decoded against the model.
+   * - DR13
+     - Channel estimates averaged across subframes before the drift is removed. At a residual offset of 50 Hz (18 degrees a subframe) a first-order filter of weight 1/8 lags the channel by 58 degrees with a gain of 0.39, past the 45 degrees at which QPSK bits flip without noise. Subframes without NPDSCH (0, 5 and 9) also skip 14 symbol steps each.
+     - Serious
+     - The estimator keeps the accumulated phase, advances it by 14 steps for every elapsed subframe from the subframe number and frame parity, and derotates the LS estimates before the filter. The equalizer uses the same phase.
+     - Run ``test=drift``, with a 50 Hz offset at high SNR, 64 repetitions and NPDSCH only in subframes 1 to 4 and 6 to 8. The first attempt passes its CRC. The front end's unit test checks the sign of every soft bit against the model.
+   * - DR14
+     - Each soft value was said to hit the word of the one before it. In the parity part the streams alternate, so hits come two apart, and a value three behind reads at the edge of the first one's write.
+     - Minor
+     - Forwarding for distances 1, 2 and 3, comparing the word and merging the byte lanes
+     - Run ``test=position_map``, whose codeword holds 1,800, 1,676 and 600 same-word pairs at distances 1, 2 and 3, decoded bit-exactly against the model, iterations included. The SRAM models return the inverted old word on a read that meets a write, so a missing forward fails this run. The combiner's unit test with the same pass offered back to back, and a unit test of the read-modify-write with hits in the same lane at every distance.
+
+The review also found the following sound: the cycle budget at P = 1, 2 and 4, the bank capacities, the contention-free banking of reads and delayed writes, the four-cycle read-modify-write, the worst waits in the RE buffer, the CRC over the hard decisions in 80 cycles, the uplink bus's three cycles over its 2.9 mm path, the crossbar legs, and scan shift at 25 MHz with 10 ns port budgets. Two further points went into the plan: the soft-bit scale is fixed relative to the noise estimate so that the 8-bit sums behave as log-likelihood ratios, and the plan records that the requirements' turbo code differs from the standard's NPDSCH code.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 25 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR1
+     - The alpha and beta sets wrap independently. Summed as they stand in the extrinsic stage, a sum can be off by 4096. For example two alpha metrics of 2000 and 2100 are held as 2000 and -1996, so every sum that contains the larger one looks 4096 too small, and the extrinsic value comes out with the wrong sign.
+     - Serious
+     - Each set is taken relative to its own state 0, modulo 4096, outside the recursion loop and sign-extended before the 13-bit sums
+     - Run ``test=sizes`` against the model, with saturated soft values that drive both sets through many wraps
+   * - SR2
+     - An all-zero soft buffer passes its CRC. Every LLR is 0, so every hard decision is 0, and the all-zero block has a CRC-24A remainder of 0. A reception of zeros would deliver a false block.
+     - Serious
+     - A CRC pass counts only if no LLR of the decision was exactly 0. Otherwise the attempt fails and the process goes on accumulating.
+     - Run ``test=second_review``, in which a reception of zero REs must report no pass
+   * - SR3
+     - Subframe numbers and frame parity identify time only modulo 20 subframes. After a pause of 20 subframes or more the phase advance misses whole multiples of 20 subframes, and the filters go on from a stale phase and channel.
+     - Serious
+     - A core_clk gap counter also times the gap between subframes. After more than ``GAP_LIMIT`` x 1024 cycles (about ten subframes at the reset value) the phase and channel filters restart from the current subframe's NRS.
+     - Run ``test=second_review``, with a gap longer than a small ``GAP_LIMIT`` while the channel turns, after which the block still decodes
+   * - SR4
+     - A ring reset during a configuration transfer clears the ring's registers while the core may still capture them, because the request is already in the core's synchronizer. The core then receives reset values or a mix of old and reset values.
+     - Moderate
+     - Each set and the status are sent from holding registers without reset that change only while the handshake is idle. The minimum reset length covers the other side's synchronizer.
+     - Run ``test=transfer_resets``, with a ring reset in each cycle of a configuration transfer. The next block uses the old or the new set, never a mix.
+   * - SR5
+     - A core reset ends a packet without ``m_axis_tlast``. The MAC would join the rest of the cut block to the next one.
+     - Moderate
+     - ``m_axis_tuser[0]`` marks the first word of every block, and a receiver discards an unfinished block when it arrives
+     - Run ``test=packet_resets``, with a core reset at each word of a short packet. The next packet starts with ``m_axis_tuser[0]`` and is complete.
