@@ -532,17 +532,50 @@ module nrx_tb;
     status_held = 6'h0;
   end
 
-  // The logic leaves reset through two synchronizer stages, so no RE is taken in the two cycles after release
+  // Release 1 ns after an edge goes through two synchronizer stages, and re_ready rises at the third edge after it.
+  // Both checks also run in the start-up and random phases, which judge nothing else.
   int core_since_release;
+  int subframes_whole;
+  int subframe_position;
 
-  initial core_since_release = 1000;
+  initial begin
+    core_since_release = 1000;
+    subframes_whole = 0;
+    subframe_position = 0;
+  end
 
   always @(posedge core_rst_n) core_since_release = 0;
 
+  always @(negedge core_rst_n) begin
+    subframes_whole = 0;
+    subframe_position = 0;
+  end
+
   always @(negedge core_clk) begin
-    if (checking && core_rst_n && core_since_release < 2 && re_ready !== 1'b0) begin
+    if (core_rst_n && core_since_release < 3 && re_ready !== 1'b0) begin
       fail($sformatf("re_ready high %0d cycles after core_rst_n rose", core_since_release));
     end
+    if (core_rst_n && core_since_release == 3 && re_ready !== 1'b1) begin
+      fail("re_ready not high 3 cycles after core_rst_n rose");
+    end
+
+    // Two whole subframes fit in the RE buffer after a reset, so every RE until then is taken
+    if (core_rst_n && core_since_release >= 3 && subframes_whole < 2 && re_valid === 1'b1 && re_ready !== 1'b1) begin
+      fail($sformatf("re_ready low with an RE offered at RE %0d after %0d whole subframes since the core reset",
+                     subframe_position, subframes_whole));
+    end
+    if (core_rst_n && re_valid === 1'b1 && re_ready === 1'b1) begin
+      if (re_first === 1'b1) begin
+        subframe_position = 1;
+      end else if (subframe_position > 0) begin
+        subframe_position++;
+      end
+      if (subframe_position == RE_COUNT) begin
+        subframes_whole++;
+        subframe_position = 0;
+      end
+    end
+
     if (core_since_release < 1000) begin
       core_since_release++;
     end
