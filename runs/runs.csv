@@ -15,3 +15,4 @@ place-5,placement,4,3030 x 1894,84364,0.211,0.0,0.051,,,1.546,scan_order.rst
 place-6,placement,4,3030 x 1894,84364,0.246,0.0,0.050,,,1.544,place_repair.rst
 outline-3120,placement,4,3120 x 1950,84364,0.157,0.0,0.053,,,1.548,outline.rst
 place-7,placement,4,3030 x 1894,84364,0.119,0.0,0.050,,,1.530,sram_registers.rst
+route-1,detailed route (stopped),4,3030 x 1894,84364,-4.400,-660,-0.097,410000,872015,1.610,route_1.rst

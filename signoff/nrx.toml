@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/engines4/nrx.v"
-def = "build/flow/nrx_placed.def"
+def = "build/route/orfs/results/sky130hd/nrx/base/6_final.def"
+gds = "build/route/orfs/results/sky130hd/nrx/base/6_final.gds"
 
 # Functional mode and scan shift
 [[mode]]

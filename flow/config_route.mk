@@ -1,0 +1,29 @@
+# Settings of the later stages of nrx: clock trees, routing and the GDS.
+# The placed design comes from the settings in config.mk.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock trees
+# Skew is bounded so that the port registers of each interface stay within
+# the clocks check's window of the mean arrival (design review DR10). The
+# sink slew aim leaves room under 0.40 ns at ss and 150 ps at typical. The
+# trunk rule goes on in the hook, so the tree builds none of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-max_skew 0.20 -max_slew 0.25
+export PRE_CTS_TCL            = $(NRX_ROOT)/flow/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(NRX_ROOT)/flow/cts.tcl
+export NRX_ROUTE_SDC          = $(NRX_ROOT)/constraints/func.sdc
+
+# Global routing, then antenna repair with a margin in its own hook. The
+# placed design overflows met1 to met4 (runs/route_1.rst), and the route is
+# taken on all the same, so that sign-off measures every miss of the layout.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL  = $(NRX_ROOT)/flow/padding.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(NRX_ROOT)/flow/antenna.tcl
+
+# Detailed routing within a time limit. The router cures antennas as it
+# goes, and sign-off counts those that are left.
+export DETAILED_ROUTE_ARGS          = -droute_time_limit 480 -verbose 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
