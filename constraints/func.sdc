@@ -17,14 +17,13 @@ source constraints/nrx_common.sdc
 # paths. test_mode is static in every mode and stays at 0 there.
 if {![info exists ::env(NRX_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Setup from scan_en at the functional period means nothing, since func
+  # holds it at 0 and shift runs at 40 ns. Left in, its 26,000 ends would
+  # steer placement and repair away from every real path.
+  set_false_path -setup -from [get_ports scan_en]
 }
 set_case_analysis 0 [get_ports test_mode]
-
-# Resets are asserted asynchronously and released through two-stage
-# synchronizers, so their inputs are bounded to one core period and have no
-# hold check.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
@@ -54,8 +53,10 @@ set_input_delay {*}$ring_side -min 0.0 [get_ports {ring_rx_*}]
 set_output_delay {*}$ring_side -max 16.0 [get_ports {ring_tx_*}]
 set_output_delay {*}$ring_side -min 0.0 [get_ports {ring_tx_*}]
 
-# Resets, test and scan ports. Chains 0 to 14 shift on core_clk and chain 15
-# on ring_clk.
+# Resets, test and scan ports. A reset is asserted asynchronously and
+# released through a two-stage synchronizer, whose recovery and removal
+# checks take the reset port's budget from the mean arrival like any other
+# input. Chains 0 to 14 shift on core_clk and chain 15 on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -6,12 +6,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(NRX_ROUTE_SDC)
 set_propagated_clock [all_clocks]
-
-# scan_en stays free here so that hold repair sees the shift paths, but its
-# setup at the functional period means nothing: func holds it at 0 and shift
-# runs at 40 ns. Without this the repair aims at those ends alone and leaves
-# every other path as it is.
-set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper
