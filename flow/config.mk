@@ -29,10 +29,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
-# Floorplan: the plan's 1.6:1 outline with the core on the site grid, scan
-# flops, macros with 15 um keep-outs, taps and the grid
-export DIE_AREA             = 0 0 3030 1894
-export CORE_AREA            = 5.52 5.44 3024.48 1887.68
+# Floorplan: the 1.6:1 outline of 56% utilization at RTL freeze, with the
+# core on the site grid, scan flops, macros with 15 um keep-outs, taps and
+# the grid
+export DIE_AREA             = 0 0 3116 1948
+export CORE_AREA            = 5.52 5.44 3110.06 1942.08
 export POST_FLOORPLAN_TCL   = $(NRX_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(NRX_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO     = 15 15
@@ -55,12 +56,20 @@ export PRE_GLOBAL_PLACE_TCL              = $(NRX_ROOT)/flow/global_place_start.t
 export PRE_DETAIL_PLACE_TCL              = $(NRX_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL             = $(NRX_ROOT)/flow/lock_registers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NRX_ROOT)/flow/repair_limits.tcl
-export GPL_TIMING_DRIVEN                 = 1
-export GPL_ROUTABILITY_DRIVEN            = 1
 
-# Target density a share of the free room above the uniform one: 64% at the
-# plan's 56% utilization, under the 65% limit per region
-export PLACE_DENSITY_LB_ADDON = 0.15
+# Placement for wire length, with timing left to the repair after it. The
+# timing-driven mode spread each engine over the die and gave 11.6 m of
+# wire where this gives 7.7 m, and global routing then asked for 104% of
+# met1 to met4 instead of 72% (runs/floorplan_2.rst).
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Target density above the uniform one, so that connected logic packs
+# closer. Cells swell in crowded places until routes would fill 80% of the
+# tracks, the share that detailed routing on met1 to met4 can take, and no
+# place is packed beyond 90%.
+export PLACE_DENSITY_LB_ADDON = 0.35
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.8 -routability_max_density 0.9
 
 # Repair margins for the two corners
 export HOLD_SLACK_MARGIN  = 0.15

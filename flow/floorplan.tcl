@@ -1,5 +1,7 @@
-# Macro placement of nrx: two rows of soft banks, the RE buffer and the
-# extrinsic banks between them, each macro found by its master and path
+# Macro placement of nrx: two rows of soft banks along the north and south
+# edges, the extrinsic banks stacked at the west and east ends of the band
+# between them, and the RE buffer alone at the centre below the corridor.
+# Each macro is found by its master and path.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,11 +11,11 @@ set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
 # Floorplan dimensions in microns
 set edge_strip 35.0
-set row_gap 58.0
-set corridor 80.0
-set south_channel 80.0
+set end_strip 45.0
 set keep_out 15.0
-set column_clearance 40.0
+set stack_gap 40.0
+set south_gap 36.0
+set re_corridor 150.0
 
 # Macros by master; a soft bank's path holds its process and bank indices,
 # an extrinsic bank's path its bank index
@@ -64,37 +66,38 @@ proc place_sram {inst x y orient} {
 }
 
 # Soft banks: process 0 along the north edge with port 0 facing south,
-# process 1 mirrored along the south edge
-set row_width [expr {4 * $soft_width + 3 * $row_gap}]
-set row_x [expr {($die_width - $row_width) / 2}]
+# process 1 mirrored along the south edge. The row ends keep an end strip
+# for the side pins, and the three gaps share the rest of the width.
+set row_gap [expr {($die_width - 4 * $soft_width - 2 * $end_strip) / 3}]
 set north_top [macro_y [expr {$die_height - $edge_strip}]]
 set north_y [expr {$north_top - $soft_height}]
-set south_y [expr {[macro_y [expr {$edge_strip + $soft_height + 6.9}]] - $soft_height}]
+set south_top [macro_y [expr {$edge_strip + $soft_height + 6.9}]]
+set south_y [expr {$south_top - $soft_height}]
 for {set bank 0} {$bank < 4} {incr bank} {
-  set x [site_x [expr {$row_x + $bank * ($soft_width + $row_gap)}]]
+  set x [site_x [expr {$end_strip + $bank * ($soft_width + $row_gap)}]]
   place_sram $soft_bank(0,$bank) $x $north_y R0
   place_sram $soft_bank(1,$bank) $x $south_y MX
 }
+utl::info FLW 904 "row gaps of [format %.1f $row_gap] um"
+
+# Extrinsic banks: engines 0 and 1 take the west stack, 2 and 3 the east
+# one. In each stack both port-0 faces look into the gap between the banks,
+# and the port-1 faces look north into the corridor and south at the row.
+set lower_top [macro_y [expr {$south_top + $south_gap + $extr_height}]]
+set upper_top [macro_y [expr {$lower_top + $stack_gap + $extr_height}]]
+set west_x [site_x $end_strip]
+set east_x [site_x [expr {$die_width - $end_strip - $extr_width}]]
+place_sram $extr_bank(0) $west_x [expr {$upper_top - $extr_height}] R0
+place_sram $extr_bank(1) $west_x [expr {$lower_top - $extr_height}] MX
+place_sram $extr_bank(3) $east_x [expr {$upper_top - $extr_height}] MY
+place_sram $extr_bank(2) $east_x [expr {$lower_top - $extr_height}] R180
+utl::info FLW 905 "corridor of [format %.1f [expr {$north_y - $upper_top}]] um above the stacks"
 
 # RE buffer: centred below the corridor, writes facing the RE input in the
 # north row's middle gap and reads facing the estimator and equalizer
-set re_top [macro_y [expr {$north_y - $corridor - $keep_out}]]
+set re_top [macro_y [expr {$north_y - $re_corridor}]]
 set re_x [site_x [expr {($die_width - $soft_width) / 2}]]
 place_sram $re_buffer $re_x [expr {$re_top - $soft_height}] MX
-
-# Extrinsic banks: one per engine stripe above the south row's channel, the
-# inner two moved outward to clear the RE buffer's column
-set extr_top [macro_y [expr {$south_y + $soft_height + $south_channel + $extr_height}]]
-set stripe [expr {$die_width / 4}]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set x [expr {($bank + 0.5) * $stripe - $extr_width / 2}]
-  if {$bank == 1} {
-    set x [expr {min($x, $re_x - $column_clearance - $extr_width)}]
-  } elseif {$bank == 2} {
-    set x [expr {max($x, $re_x + $soft_width + $column_clearance)}]
-  }
-  place_sram $extr_bank($bank) [site_x $x] [expr {$extr_top - $extr_height}] R0
-}
 
 # Keep-out ring round every macro
 foreach inst [$block getInsts] {

@@ -1,23 +1,22 @@
 # Pin sides by interface: the RE stream, ring, clocks and resets north, the
 # AXI4-Stream, HARQ status and test south, the uplink bus west to east
-# across the corridor below the north row
+# across the corridor above the extrinsic stacks
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
-# Corridor height from the north row of soft banks. Each side of the bus
-# has 129 pins, about 90 um of met3 tracks, so their region reaches 30 um
-# past the corridor into the row band.
-set north_row_y $die_height
+# Uplink window: the bus enters and leaves at the corridor above the
+# extrinsic stacks. Each side has 129 pins, about 90 um of met3 tracks, so
+# the window reaches into the end strip beside the row.
+set stack_top 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
-  if {[$inst getOrient] ne "R0"} continue
-  set north_row_y [expr {min($north_row_y, double([[$inst getBBox] yMin]) / $dbu)}]
+  if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_8x1024_8"} continue
+  set stack_top [expr {max($stack_top, double([[$inst getBBox] yMax]) / $dbu)}]
 }
-set corridor_low [expr {$north_row_y - 110}]
-set corridor_high [expr {$north_row_y + 30}]
+set corridor_low [expr {$stack_top + 15}]
+set corridor_high [expr {$corridor_low + 140}]
 set middle [expr {$die_width / 2}]
 
 # North: RE stream with core_clk at the middle gap, ring to its west
@@ -29,7 +28,7 @@ set_io_pin_constraint -region top:[expr {$middle - 220}]-[expr {$middle - 90}] \
 # South: decoded blocks and status at the middle, test along the edge
 set_io_pin_constraint -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}] \
   -pin_names {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid m_axis_tready harq_*}
-set_io_pin_constraint -region bottom:200-[expr {$die_width - 200}] \
+set_io_pin_constraint -region bottom:600-[expr {$die_width - 600}] \
   -pin_names {scan_in[*] scan_out[*] scan_en test_mode}
 
 # West and east: the uplink bus at the corridor

@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 
 KEEP_OUT = 15.0
-CORRIDOR = 80.0
 TARGET_UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.03
 REGION_DENSITY_LIMIT = 0.65
@@ -233,23 +232,26 @@ class Netlist:
 
 
 def region_bands(design, cells):
-    """Horizontal bands of the plan, from the placed soft banks."""
+    """Horizontal bands of the plan, from the placed soft and extrinsic banks."""
     banks = [c for n, c in design["components"].items()
              if c["master"] == SOFT_MACRO and c["place"] and "re_ram" not in n]
+    stacks = [box_of(c, cells) for c in design["components"].values()
+              if c["master"] == EXTR_MACRO and c["place"]]
     north = [box_of(c, cells) for c in banks if c["place"][2] == "N"]
     south = [box_of(c, cells) for c in banks if c["place"][2] == "FS"]
-    if not north or not south:
+    if not north or not south or not stacks:
         return None
     die = design["die"]
     north_low = min(b[1] for b in north)
     north_high = max(b[3] for b in north)
     south_low = min(b[1] for b in south)
     south_high = max(b[3] for b in south)
+    stack_high = max(b[3] for b in stacks)
     return {
         "north strip": (north_high, die[3]),
         "north row": (north_low, north_high),
-        "corridor": (north_low - CORRIDOR, north_low),
-        "middle": (south_high, north_low - CORRIDOR),
+        "corridor": (stack_high, north_low),
+        "middle": (south_high, stack_high),
         "south row": (south_low, south_high),
         "south strip": (die[1], south_low),
     }
@@ -325,7 +327,7 @@ def check_macros(failures, design, cells):
         if component["master"] == SOFT_MACRO and "re_ram" in name:
             centred = abs((box[0] + box[2]) / 2 - middle_x) <= 5
             failures.check(orient == "FS" and centred, "macros",
-                           f"{name} (RE buffer) {orient} at x {box[0]:.1f}: MX, centred below the north row")
+                           f"{name} (RE buffer) {orient} at x {box[0]:.1f}: MX, centred below the corridor")
         elif component["master"] == SOFT_MACRO and len(index) == 2:
             process, bank = index
             want = "N" if process == 0 else "FS"
@@ -334,9 +336,16 @@ def check_macros(failures, design, cells):
                            f"{name} (process {process} bank {bank}) {orient}: "
                            f"{'R0 in the north row' if process == 0 else 'MX in the south row'}")
         elif component["master"] == EXTR_MACRO and len(index) == 1:
-            centre = (box[0] + box[2]) / 2
-            failures.check(int(centre // stripe) == index[0] and orient == "N", "macros",
-                           f"{name} (extrinsic bank {index[0]}) {orient} centred at x {centre:.0f}: R0 in stripe {index[0]}")
+            # Banks 0 and 1 stack at the west end, 3 over 2 at the east end,
+            # each pair with its port-0 faces towards the gap between them
+            west = index[0] in (0, 1)
+            upper = index[0] in (0, 3)
+            want = {(True, True): "N", (True, False): "FS", (False, True): "FN", (False, False): "S"}[(west, upper)]
+            end = box[0] < die[0] + stripe if west else box[2] > die[2] - stripe
+            failures.check(orient == want and end, "macros",
+                           f"{name} (extrinsic bank {index[0]}) {orient} at x {box[0]:.0f}: "
+                           f"{'R0' if want == 'N' else 'MX' if want == 'FS' else 'MY' if want == 'FN' else 'R180'}, "
+                           f"{'upper' if upper else 'lower'} in the {'west' if west else 'east'} stack")
         else:
             failures.check(False, "macros", f"{name} of {component['master']} has no place in the plan")
 
