@@ -59,3 +59,22 @@ eqcheck-place: build/flow/nrx_placed.def
 	sed -e 's|@KIT@|$(PDK_ROOT)/sky130A/libs.ref|g' -e 's|@SRAM@|$(abspath $(SRAM_LIB_DIR))|g' \
 		tools/eqcheck_place.yaml > $(PLACE_EQ_DIR)/job.yaml
 	cd "$$(realpath $(PLACE_EQ_DIR))" && $(EQCHECK) --config job.yaml
+
+# Equivalence of the routed netlist with the RTL, as for the placed one.
+# Fill, decap, tap and antenna diode cells have no logic and are ignored.
+ROUTE_EQ_DIR := build/route/eq_route
+
+.PHONY: eqcheck-route
+eqcheck-route: finish
+	rm -rf $(ROUTE_EQ_DIR) && mkdir -p $(ROUTE_EQ_DIR)/in
+	NRX_ODB=$(abspath $(ROUTE_RESULTS)/6_final.odb) \
+		NRX_NETLIST=$(ROUTE_EQ_DIR)/routed.v $(PNR_SHELL) flow/write_netlist.tcl
+	$(PYTHON) tools/drop_port.py $(ROUTE_EQ_DIR)/routed.v scan_out $(ROUTE_EQ_DIR)/in/net.v
+	$(GATESYN) ref --top nrx -G ENGINES=$(ENGINES) --remove-port scan_out \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		--lib $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lib \
+		--findings $(ROUTE_EQ_DIR)/in/ref.found -o $(ROUTE_EQ_DIR)/in/ref.v $(RTL_FILES)
+	sed -e 's|@KIT@|$(PDK_ROOT)/sky130A/libs.ref|g' -e 's|@SRAM@|$(abspath $(SRAM_LIB_DIR))|g' \
+		tools/eqcheck_route.yaml > $(ROUTE_EQ_DIR)/job.yaml
+	cd "$$(realpath $(ROUTE_EQ_DIR))" && $(EQCHECK) --config job.yaml
