@@ -61,17 +61,21 @@ check-negative: $(SYNTH_NETLIST) $(STITCHED_NETLIST)
 
 checks: check-reset check-reset-netlist check-uplink check-derates check-scan check-negative
 
-# Continuous integration, run by .ci/run
+# Continuous integration, run by .ci/run: the sources in sign-off, the
+# layout at full size through detailed routing with its checks, and the
+# routed netlist's equivalence with the RTL
 ci:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 	$(MAKE) model
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/ci_early_synth
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early_placed
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) checks
-	$(MAKE) eqcheck-place
+	$(MAKE) finish ROUTE_THREADS=8
+	$(MAKE) route-check route-check-bad ROUTE_THREADS=8
+	$(MAKE) eqcheck-route
 
 clean:
 	rm -rf build/*

@@ -16,14 +16,16 @@ export POST_CTS_TCL           = $(NRX_ROOT)/flow/cts.tcl
 export NRX_ROUTE_SDC          = $(NRX_ROOT)/constraints/func.sdc
 
 # Global routing, then antenna repair with a margin in its own hook. The
-# placed design overflows met1 to met4 (runs/route_1.rst), and the route is
-# taken on all the same, so that sign-off measures every miss of the layout.
+# placed design still overflows met1 to met4 (runs/floorplan_2.rst), and
+# the route is taken on all the same, so that sign-off measures every miss
+# of the layout.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL  = $(NRX_ROOT)/flow/padding.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(NRX_ROOT)/flow/antenna.tcl
 
-# Detailed routing within a time limit. The router cures antennas as it
-# goes, and sign-off counts those that are left.
-export DETAILED_ROUTE_ARGS          = -droute_time_limit 480 -verbose 1
+# Detailed routing within a time limit, which bounds the flow in CI while
+# the layout overflows. The router cures antennas as it goes, and sign-off
+# counts those that are left.
+export DETAILED_ROUTE_ARGS          = -droute_time_limit 1200 -verbose 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -23,6 +23,9 @@ ROUTE_CONFIG := flow/config_route.mk flow/config.mk
 .PHONY: cts grt route finish gds trunks signoff-run signoff-quick
 
 # Placed design as the start of the later stages
+$(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(PLACED_DEF)
+	test -f $@
+
 $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)
 	mkdir -p $(@D)
 	cp $(ROUTE_PLACED) $@
@@ -49,8 +52,12 @@ $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 # kit's cells and the SRAM layouts
 finish: $(ROUTE_DEF)
 
+# The final report times the layout on global-route estimates: its own
+# extraction refuses a layout with shorts (RCX-0577), and sign-off and the
+# route check extract the parasitics themselves.
 $(ROUTE_DEF): $(ROUTE_RESULTS)/5_route.odb
-	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ROUTE_ORFS) RCX_RULES= do-6_report
 
 gds: $(ROUTE_GDS)
 
@@ -68,3 +75,76 @@ signoff-run: $(ROUTE_DEF) $(ROUTE_GDS)
 
 signoff-quick: $(ROUTE_DEF)
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/quick -j 8
+
+# Route check: the routed database in both modes against signoff/pending.
+# It fails on an unconstrained end, a constraint that matches nothing, an
+# illegal macro, an open supply or an unrouted net, and on router DRC
+# violations or negative slack that the pending list does not name.
+ROUTE_CHECK_DIR := $(ROUTE_BUILD)/check
+
+.PHONY: route-check route-check-bad
+route-check: $(ROUTE_DEF)
+	mkdir -p $(ROUTE_CHECK_DIR)
+	for mode in func shift; do \
+		NRX_BUILD=$(FLOW_BUILD) NRX_ODB=$(ROUTE_RESULTS)/6_final.odb NRX_SDC=constraints/$$mode.sdc \
+			$(PNR_SHELL) -threads $(ROUTE_THREADS) flow/route_report.tcl > $(ROUTE_CHECK_DIR)/$$mode.log || exit 1; \
+	done
+	$(PYTHON) scripts/check_route.py --report func $(ROUTE_CHECK_DIR)/func.log \
+		--report shift $(ROUTE_CHECK_DIR)/shift.log --drc $(ROUTE_REPORTS)/5_route_drc.rpt
+
+# The check must fail on constraints with a port that matches nothing and
+# an input without a budget (tests/checks/route_unmatched.sed)
+route-check-bad: $(ROUTE_DEF)
+	mkdir -p $(ROUTE_CHECK_DIR)
+	sed -f tests/checks/route_unmatched.sed constraints/func.sdc > $(ROUTE_CHECK_DIR)/func_bad.sdc
+	NRX_BUILD=$(FLOW_BUILD) NRX_ODB=$(ROUTE_RESULTS)/6_final.odb NRX_SDC=$(ROUTE_CHECK_DIR)/func_bad.sdc \
+		$(PNR_SHELL) -threads $(ROUTE_THREADS) flow/route_report.tcl > $(ROUTE_CHECK_DIR)/func_bad.log
+	! $(PYTHON) scripts/check_route.py --report func $(ROUTE_CHECK_DIR)/func_bad.log \
+		--drc $(ROUTE_REPORTS)/5_route_drc.rpt > $(ROUTE_CHECK_DIR)/bad.txt
+	grep -q "^FAIL  func: constraint matches nothing: .*m_axis_tready_missing" $(ROUTE_CHECK_DIR)/bad.txt
+	grep -q "^FAIL  func: constraint gap: .*input port missing set_input_delay" $(ROUTE_CHECK_DIR)/bad.txt
+	grep "^FAIL" $(ROUTE_CHECK_DIR)/bad.txt
+
+# Gate-level checks on the routed netlist: scan shift through every chain,
+# the four-state run after reset and the uplink's stages
+ROUTED_NETLIST := $(ROUTE_BUILD)/nrx_routed.v
+
+$(ROUTED_NETLIST): $(ROUTE_DEF) scripts/write_netlist.tcl
+	NRX_DEF=$(ROUTE_DEF) NRX_NETLIST=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(ROUTE_BUILD)/write_netlist.log
+
+.PHONY: routed-checks signoff
+routed-checks: $(ROUTED_NETLIST)
+	$(PYTHON) scripts/check_scan.py --netlist $(ROUTED_NETLIST) --out $(ROUTE_BUILD)/scan
+	$(PYTHON) scripts/check_reset_x.py --netlist $(ROUTED_NETLIST) --out $(ROUTE_BUILD)/reset_x
+	$(PYTHON) scripts/check_uplink.py --netlist $(ROUTED_NETLIST) --simulate netlist --out $(ROUTE_BUILD)/uplink
+
+# Whole sign-off from a clean checkout: the layout to GDS, the command in
+# both modes, and the project's own checks beside it. Every step runs, and
+# the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) trunks || status=1; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) layout-findings || status=1; \
+	$(MAKE) routed-checks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-derates || status=1; \
+	$(MAKE) eqcheck-route || status=1; \
+	exit $$status
+
+# Layout findings of the design review on the routed design: SRAM address
+# and mask pin slews (DR6), port register clock arrivals (DR10) and SRAM
+# read paths (DR11) at ss, and the check's failing input
+FINDINGS_DIR := $(ROUTE_BUILD)/findings
+
+.PHONY: layout-findings
+layout-findings: $(ROUTE_DEF)
+	mkdir -p $(FINDINGS_DIR)
+	NRX_BUILD=$(FLOW_BUILD) NRX_ODB=$(ROUTE_RESULTS)/6_final.odb NRX_SDC=constraints/func.sdc NRX_WIRES=routed \
+		$(PNR_SHELL) -threads $(ROUTE_THREADS) flow/layout_findings.tcl > $(FINDINGS_DIR)/findings.log
+	sed -f tests/checks/findings_slew.sed $(FINDINGS_DIR)/findings.log > $(FINDINGS_DIR)/findings_bad.log
+	! $(PYTHON) scripts/check_layout_findings.py --log $(FINDINGS_DIR)/findings_bad.log > $(FINDINGS_DIR)/bad.txt
+	grep -q "^FAIL  DR6: 1 pins over 0.5 ns" $(FINDINGS_DIR)/bad.txt
+	$(PYTHON) scripts/check_layout_findings.py --log $(FINDINGS_DIR)/findings.log --report $(FINDINGS_DIR)/findings.tsv
