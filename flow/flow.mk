@@ -97,3 +97,9 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(PLACED_DEF) $(GLOBAL_DEF)
 ir-estimate:
 	NRX_BUILD=$(FLOW_BUILD) NRX_ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb \
 		$(PNR_SHELL) -threads $(FLOW_THREADS) flow/ir_estimate.tcl > $(FLOW_BUILD)/ir_estimate.log
+
+# Picture of the placed design for the README
+.PHONY: picture
+picture: $(PLACED_DEF)
+	NRX_DEF=$(PLACED_DEF) NRX_PNG=doc/images/nrx_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
