@@ -56,7 +56,7 @@ floorplan: $(ORFS_RESULTS)/1_2_yosys.v
 # global and the final placement, and the timing of the result
 place: $(PLACED_DEF)
 
-$(PLACED_DEF) $(GLOBAL_DEF) $(FLOORPLAN_DEF) &: $(ORFS_RESULTS)/1_2_yosys.v
+$(PLACED_DEF) $(GLOBAL_DEF) $(FLOORPLAN_DEF) $(ORFS_RESULTS)/3_6_place_repair_timing.odb &: $(ORFS_RESULTS)/1_2_yosys.v
 	$(ORFS) place place_repair_timing
 	NRX_ODB=$(ORFS_RESULTS)/2_floorplan.odb NRX_DEF=$(FLOORPLAN_DEF) $(PNR_SHELL) flow/write_def.tcl
 	NRX_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb NRX_DEF=$(GLOBAL_DEF) $(PNR_SHELL) flow/write_def.tcl

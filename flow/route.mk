@@ -23,9 +23,6 @@ ROUTE_CONFIG := flow/config_route.mk flow/config.mk
 .PHONY: cts grt route finish gds trunks signoff-run signoff-quick
 
 # Placed design as the start of the later stages
-$(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(PLACED_DEF)
-	test -f $@
-
 $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)
 	mkdir -p $(@D)
 	cp $(ROUTE_PLACED) $@
