@@ -2,7 +2,7 @@ Route of the frozen outline
 ===========================
 
 route-3 took the placed design of place-9 (3112 x 1945 um, the floorplan
-of runs/floorplan_2.rst, commit 74e50f7) through clock trees, global and
+of runs/floorplan_2.rst, commit ac8ebae) through clock trees, global and
 detailed routing, filler cells and the GDS, with the settings of
 ``flow/config_route.mk``. The route is still not clean, but it is far
 closer than route-1: global routing ends with about a third of the
@@ -16,13 +16,13 @@ overflow, and the router leaves half the violations.
      - route-3 (3112 x 1945 um)
    * - core_clk latency at ss, skew
      - 3.94 to 4.09 ns, 0.154 ns
-     - 3.54 to 3.63 ns, 0.091 ns
+     - 4.10 to 4.20 ns, 0.098 ns
    * - Hold buffers after the tree, at global route
      - 6,324, 2,816
-     - 4,954, 2,083
+     - 6,037, 1,902
    * - Global route overflow, first and last
      - 634,729 and about 410,000 tracks
-     - 269,894 and 129,160 tracks
+     - 270,217 and 129,160 tracks
    * - Global route wire
      - 17.0 m
      - 13.9 m
@@ -37,12 +37,12 @@ overflow, and the router leaves half the violations.
      - 2,240
    * - Standard-cell area at the end
      - 1.639 mm2
-     - 1.596 mm2 (60.8% of the core free of macros)
+     - 1.626 mm2 (62.0% of the core free of macros)
 
-The timing repair after the tree met setup to -0.045 ns on 11 ends, all
-of them in the CRC remainder. At global routing the detours of the
-overflow took setup to -2.92 ns and the repair there reached -2.15 ns, on
-the RE buffer's read address among others. The router then stopped on its
+The timing repair after the tree met setup with +0.167 ns. At global
+routing the detours of the overflow took setup to -2.92 ns, and the repair
+there reached -2.88 ns, on the reset tree into the soft banks' chip
+selects among others. The router then stopped on its
 own:
 
 .. code-block:: text
@@ -50,9 +50,10 @@ own:
    [WARNING DRT-9910] 456889 violations are left after 3 rounds; this layout does not close.
    [INFO DRT-9984] Why: 132873 nets met in far more places than rounds can part.
 
-The tightest places of the global route are the corners of the RE buffer
-(777% of what detailed routing can fill near (1863, 925) um) and the middle
-band round it, where the engines and the turbo centre lie.
+The tightest place of the global route is the west end strip where the
+uplink bus comes in beside the north row (609% of what detailed routing can
+fill near (41, 1490) um). Most of the overflow lies in the middle band,
+where the engines and the turbo centre are, and round the RE buffer.
 
 Route check and equivalence
 ---------------------------

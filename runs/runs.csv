@@ -18,4 +18,4 @@ place-7,placement,4,3030 x 1894,84364,0.119,0.0,0.050,,,1.530,sram_registers.rst
 route-1,detailed route (stopped),4,3030 x 1894,84364,-4.400,-660,-0.097,410000,872015,1.610,route_1.rst
 place-8,placement,4,3116 x 1948,84788,0.164,0.0,0.061,,,1.462,floorplan_2.rst
 place-9,placement,4,3112 x 1945,84788,0.169,0.0,0.050,,,1.463,rtl_freeze.rst
-route-3,detailed route (stopped),4,3112 x 1945,84788,-2.569,,0.038,129160,456889,1.596,route_3.rst
+route-3,detailed route (stopped),4,3112 x 1945,84788,-2.569,,0.038,129160,456889,1.626,route_3.rst
