@@ -136,7 +136,9 @@ module nrx_chest (
   logic [3:0]  subframe;
   logic [4:0]  absolute;
   logic [8:0]  elapsed14;
+  logic [4:0]  divisor;
   logic [7:0]  count_new;
+  logic        late_gains;
   logic [3:0]  step_weight;
   logic [1:0]  weight;
 
@@ -173,7 +175,9 @@ module nrx_chest (
       subframe    <= sf_user[4:1];
       absolute    <= absolute_now;
       elapsed14   <= {elapsed, 4'd0} - {3'd0, elapsed, 1'b0};
+      divisor     <= elapsed;
       count_new   <= count_next;
+      late_gains  <= count_next >= 8'd63 && elapsed <= 5'd5;
       step_weight <= count_bits > 4'd8 ? 4'd8 : count_bits;
       weight      <= count_bits > 4'd3 ? 2'd3 : count_bits[1:0];
     end
@@ -434,6 +438,60 @@ module nrx_chest (
     endcase
   end
 
+  // Step correction g * e / d, rounded towards zero, by restoring division
+  // of the magnitude, one quotient bit a cycle. It starts with the
+  // correction pass and ends during its rotations, long before the slot
+  // angle is next read in the following subframe.
+  logic               divide_start;
+  logic               divide_busy;
+  logic [4:0]         divide_count;
+  logic [20:0]        divide_value;
+  logic [4:0]         divide_rest;
+  logic               divide_negative;
+  logic [16:0]        error_magnitude;
+  logic [5:0]         divide_trial;
+  logic [5:0]         divide_remainder;
+  logic signed [23:0] step_correction;
+
+  assign divide_start     = state == S_VECTOR && cordic_done && correction;
+  assign error_magnitude  = cordic_angle_out[15] ? 17'(-{1'b1, cordic_angle_out}) : {1'b0, cordic_angle_out};
+  assign divide_trial     = {divide_rest, divide_value[20]};
+  assign divide_remainder = divide_trial - {1'b0, divisor};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_busy  <= 1'b0;
+      divide_count <= 5'd0;
+    end else if (divide_start) begin
+      divide_busy  <= 1'b1;
+      divide_count <= 5'd0;
+    end else if (divide_busy) begin
+      divide_count <= divide_count + 5'd1;
+      if (divide_count == 5'd22) begin
+        divide_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      divide_value    <= late_gains ? {error_magnitude, 4'd0} : 21'({error_magnitude, 5'd0});
+      divide_rest     <= 5'd0;
+      divide_negative <= cordic_angle_out[15];
+    end else if (divide_busy && divide_count < 5'd21) begin
+      if (!divide_remainder[5]) begin
+        divide_rest  <= divide_remainder[4:0];
+        divide_value <= {divide_value[19:0], 1'b1};
+      end else begin
+        divide_rest  <= divide_trial[4:0];
+        divide_value <= {divide_value[19:0], 1'b0};
+      end
+    end
+    if (divide_busy && divide_count == 5'd21) begin
+      step_correction <= divide_negative ? -{3'd0, divide_value} : {3'd0, divide_value};
+    end
+  end
+
   // Shift of the soft values from the filtered noise
   logic [5:0]        noise_bits;
   logic signed [7:0] shift_raw;
@@ -536,6 +594,9 @@ module nrx_chest (
       if (job_done) begin
         job_finished <= 1'b1;
       end
+      if (divide_busy && divide_count == 5'd22) begin
+        slot_angle <= slot_angle + step_correction;
+      end
 
       case (state)
         S_IDLE: begin
@@ -632,11 +693,14 @@ module nrx_chest (
           op <= 5'd0;
           if (cordic_done) begin
             if (correction) begin
-              // Half the phase error now, a share into the step, then only
-              // the symbol angles and the rotations again
-              phase      <= phase + {cordic_angle_out[15], cordic_angle_out[15:1]};
-              slot_angle <= slot_angle + {{3{cordic_angle_out[15]}}, cordic_angle_out, 5'd0};
-              op         <= 5'd11;
+              // Part of the phase error now, a share into the step through
+              // the divider, then only the symbol angles and the rotations again
+              if (late_gains) begin
+                phase <= phase + {{2{cordic_angle_out[15]}}, cordic_angle_out[15:2]};
+              end else begin
+                phase <= phase + {cordic_angle_out[15], cordic_angle_out[15:1]};
+              end
+              op <= 5'd11;
             end else if (restart) begin
               slot_angle <= {cordic_angle_out, 8'd0};
             end else begin

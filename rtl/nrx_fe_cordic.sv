@@ -2,7 +2,8 @@
 // Angles are 16-bit fractions of a turn. A rotation first turns by the
 // nearest multiple of a quarter turn, a vectoring by a half turn when x is
 // negative, and 14 micro-rotations follow, one a cycle. Results come out
-// with the CORDIC gain (about 1.647) and are valid while done is high.
+// with the CORDIC gain (about 1.647) and are valid while done is high. The
+// angle of (0, 0) is 0.
 module nrx_fe_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -25,6 +26,7 @@ module nrx_fe_cordic (
   logic signed [23:0] x_q;
   logic signed [23:0] y_q;
   logic [15:0]        z_q;
+  logic               zero_vector;
 
   // Quarter-turn or half-turn start
   logic [1:0]         quadrant;
@@ -123,20 +125,24 @@ module nrx_fe_cordic (
     end
   end
 
+  // A zero vector keeps z at 0, where the micro-rotations would add up
+  // every table entry to about 100 degrees.
   always_ff @(posedge clk) begin
     if (start) begin
-      x_q <= x_start;
-      y_q <= y_start;
-      z_q <= z_start;
+      x_q         <= x_start;
+      y_q         <= y_start;
+      z_q         <= z_start;
+      zero_vector <= vector && x_in == 20'sd0 && y_in == 20'sd0;
     end else if (busy) begin
       if (counterclockwise) begin
         x_q <= x_q - y_shifted;
         y_q <= y_q + x_shifted;
-        z_q <= z_q - atan;
       end else begin
         x_q <= x_q + y_shifted;
         y_q <= y_q - x_shifted;
-        z_q <= z_q + atan;
+      end
+      if (!zero_vector) begin
+        z_q <= counterclockwise ? z_q - atan : z_q + atan;
       end
     end
   end

@@ -46,8 +46,10 @@ SHIFT_MAX = 31
 FILTER_SHIFT = 3
 STEP_FILTER_SHIFT = 8
 COUNT_LIMIT = 255
-LOOP_PHASE_SHIFT = 1          # phase correction e / 2
-LOOP_STEP_GAIN = 32           # slot angle correction 32 * e, in 1/256 units
+LOOP_STAGE = 63               # subframes since the restart from which the lower loop gains apply
+LOOP_NEAR = 5                 # largest elapsed subframes for the lower loop gains
+LOOP_PHASE_SHIFT = (1, 2)     # phase correction e / 2, then e / 4
+LOOP_STEP_GAIN = (32, 16)     # slot angle correction g * e / d, in 1/256 units
 
 
 @dataclasses.dataclass(frozen=True)
@@ -167,7 +169,9 @@ def cordic_rotate(x, y, angle):
 
 
 def cordic_angle(x, y):
-    """Angle of (x + jy) as a 16-bit turn fraction."""
+    """Angle of (x + jy) as a 16-bit turn fraction, 0 for (0, 0)."""
+    if x == 0 and y == 0:
+        return 0
     z = 0
     if x < 0:
         x, y, z = -x, -y, 0x8000
@@ -185,6 +189,12 @@ def cordic_angle(x, y):
 
 def _bit_length(value):
     return value.bit_length() if value > 0 else 0
+
+
+def _divide(value, divisor):
+    """value / divisor rounded towards zero, as the estimator's divider gives it."""
+    quotient = abs(value) // divisor
+    return -quotient if value < 0 else quotient
 
 
 def shift_of(noise, soft_shift):
@@ -271,9 +281,13 @@ def estimate(state, words, re_user, global_set, gap=False):
     sums = derotated(phase)
 
     # The angle of the derotated sums against the filtered channel is the
-    # error of the accumulated phase. Half of it corrects the phase, and a
+    # error of the accumulated phase. Part of it corrects the phase, and a
     # share goes into the slot angle, so a wrong step is worked off instead
     # of turning into a steady drift that the channel filter lags behind.
+    # We divide the step's share by the elapsed subframes d, because a step
+    # error reaches the phase d times over and the loop would otherwise ring
+    # at d = 10 and diverge from d = 12 on. The lower gains let less noise
+    # into the phase, but subframes far apart need the higher ones.
     if not restart:
         error_i = 0
         error_q = 0
@@ -286,8 +300,9 @@ def estimate(state, words, re_user, global_set, gap=False):
             error_i >>= 1
             error_q >>= 1
         error = _signed(cordic_angle(error_i, error_q), 16)
-        phase = (phase + (error >> LOOP_PHASE_SHIFT)) & 0xFFFF
-        slot_angle = _signed(slot_angle + LOOP_STEP_GAIN * error, 24)
+        final = count >= LOOP_STAGE and elapsed <= LOOP_NEAR
+        phase = (phase + (error >> LOOP_PHASE_SHIFT[final])) & 0xFFFF
+        slot_angle = _signed(slot_angle + _divide(LOOP_STEP_GAIN[final] * error, elapsed), 24)
         sums = derotated(phase)
 
     # Channel and noise filters

@@ -2,6 +2,7 @@
 """Estimator and equalizer RTL against the model, bit for bit."""
 
 import argparse
+import math
 import os
 import pathlib
 import sys
@@ -89,6 +90,21 @@ def parse(text):
     return jobs, before_reset
 
 
+def phase_errors(job, h, offset, absolute):
+    """Degrees between the rotated estimates of every symbol and port and the true channel."""
+    h0i, h0q, h1i, h1q, phase, step = job[:6]
+    step = step - 65536 if step >= 32768 else step
+    errors = []
+    for symbol in range(14):
+        angle = (phase + symbol * step) & 0xFFFF
+        drift = np.exp(2j * np.pi * offset * transmitter.SYMBOL_SECONDS * (14 * absolute + symbol))
+        for (x, y), true in ((frontend.cordic_rotate(h0i, h0q, angle), h[0] * drift),
+                             (frontend.cordic_rotate(h1i, h1q, angle), h[1] * drift)):
+            error = math.atan2(y, x) - np.angle(true)
+            errors.append(abs(math.degrees((error + math.pi) % (2 * math.pi) - math.pi)))
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--subframes", type=int, default=24)
@@ -104,7 +120,15 @@ def main():
     parser.add_argument("--reset-in", type=int, default=-1, help="core reset at RE 100 of this subframe")
     parser.add_argument("--gap-in", type=int, default=-1,
                         help="pause the stream before this subframe, past a GAP_LIMIT of 3 units")
-    parser.add_argument("--gap-limit", type=int, default=3, help="GAP_LIMIT for a run with --gap-in")
+    parser.add_argument("--gap-limit", type=int, default=None,
+                        help="GAP_LIMIT (3 with --gap-in, otherwise 1016)")
+    parser.add_argument("--period", type=int, default=1,
+                        help="NPDSCH on every period-th subframe only (no other subframes skipped)")
+    parser.add_argument("--zero-in", type=int, default=-1, help="this subframe's REs are all zero")
+    parser.add_argument("--max-error", type=float, default=None,
+                        help="largest phase error in degrees of any symbol's estimate after --settle subframes")
+    parser.add_argument("--settle", type=int, default=20)
+    parser.add_argument("--unit", action="store_true", help="unit coefficients on both ports")
     parser.add_argument("--corrupt", action="store_true", help="change one expected value; the check must fail")
     parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
     parser.add_argument("--name", default="default")
@@ -113,10 +137,16 @@ def main():
     out = ROOT / "build" / "frontend" / args.name
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
-    h0 = 0.8 * np.exp(0.7j)
-    h1 = 0.5 * np.exp(-2.0j)
+    h0 = (1.0 if args.unit else 0.8) * np.exp(0.7j)
+    h1 = (1.0 if args.unit else 0.5) * np.exp(-2.0j)
+    absolutes = []
     subframes = transmitter.stream(args.subframes, args.cell, rng, h0, h1, args.offset,
-                                   None if args.snr > 99 else args.snr)
+                                   None if args.snr > 99 else args.snr, skip=(0, 5, 9) if args.period == 1 else (),
+                                   period=args.period, absolutes=absolutes)
+    if args.zero_in >= 0:
+        user, words, bits = subframes[args.zero_in]
+        subframes[args.zero_in] = (user, [0] * len(words), bits)
+    gap_limit = args.gap_limit if args.gap_limit is not None else 3 if args.gap_in >= 0 else 1016
     if args.reset_in >= 0:
         # The process needs a new block after the reset
         user, words, bits = subframes[args.reset_in + 1]
@@ -127,7 +157,7 @@ def main():
     run = simulate.run("tb_frontend", sources(), [f"+case={os.path.realpath(out / 'case.txt')}", f"+cell={args.cell}",
                        f"+shift={args.shift & 0xF}", f"+gaps={args.gaps}", f"+stall={args.stall}",
                        f"+seed={args.seed}", f"+hold_after={args.hold}", f"+reset_at={reset_line}",
-                       f"+pause_at={pause_line}", f"+gap_limit={args.gap_limit if args.gap_in >= 0 else 1016}",
+                       f"+pause_at={pause_line}", f"+gap_limit={gap_limit}",
                        f"+jobs={len(subframes) if args.reset_in < 0 else -1}"],
                        out, args.simulator)
     if run.returncode != 0 or "DONE" not in run.stdout:
@@ -140,6 +170,7 @@ def main():
     state = None
     failures = 0
     sign_errors = 0
+    worst_error = None
     # After a core reset the subframes from the one after the cut on are processed
     # afresh; those still in the RE buffer at the reset are lost.
     order = list(range(len(subframes)))
@@ -168,12 +199,21 @@ def main():
             print(f"subframe {index}: {len(wrong)} soft values differ, first at {wrong[:5]}"
                   f" ({len(got['soft'])} received)")
             failures += 1
+        if index == args.zero_in:
+            continue
         sent = 1 - 2 * np.asarray(bits)
         sign_errors += int(np.sum(np.sign(got["soft"]) != sent))
+        if index >= args.settle:
+            errors = phase_errors(got["job"], (h0, h1), args.offset, absolutes[index])
+            worst_error = max(errors + ([] if worst_error is None else [worst_error]))
     cycles = [line for line in run.stdout.splitlines() if line.startswith("FIGURE")]
+    phase = ("no phase error measured" if worst_error is None
+             else f"largest phase error {worst_error:.1f} degrees from subframe {args.settle} on")
     print(f"{len(jobs)} subframes, {failures} mismatches with the model, {sign_errors} soft values without"
-          f" the sent sign; {' '.join(cycles)}")
+          f" the sent sign, {phase}; {' '.join(cycles)}")
     if args.snr >= 20 and sign_errors:
+        failures += 1
+    if args.max_error is not None and (worst_error is None or worst_error > args.max_error):
         failures += 1
     if failures:
         print("FAIL")

@@ -71,15 +71,20 @@ def re_user(proc, subframe_number, frame_odd, new_block=0, restart=0):
     return proc | subframe_number << 1 | frame_odd << 5 | new_block << 6 | restart << 7
 
 
-def stream(count, cell_id, rng, h0, h1, offset_hz=50.0, snr_db=30.0, scale=2048, skip=(0, 5, 9), start=1):
+def stream(count, cell_id, rng, h0, h1, offset_hz=50.0, snr_db=30.0, scale=2048, skip=(0, 5, 9), start=1,
+           period=1, absolutes=None):
     """count subframes on the NPDSCH subframes from absolute subframe start on.
 
-    Returns a list of (re_user, words, sent bits).
+    With a period, only every period-th subframe from start carries NPDSCH.
+    Returns a list of (re_user, words, sent bits), and appends the absolute
+    subframe number of each to absolutes if given.
     """
     out = []
     absolute = start
     while len(out) < count:
-        if absolute % 10 not in skip:
+        if absolute % 10 not in skip and (absolute - start) % period == 0:
+            if absolutes is not None:
+                absolutes.append(absolute)
             bits = rng.integers(0, 2, 304)
             sub = absolute % 10
             user = re_user(0, sub, (absolute // 10) % 2, new_block=int(not out), restart=int(not out))
