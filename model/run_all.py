@@ -110,6 +110,51 @@ def gold_sequence(corrupt):
                     expect(ours == frontend.nrs_bits(c_init), f"Gold sequence differs at c_init {c_init}")
 
 
+# Estimator
+
+def _worst_phase_errors(frontend, period, snr_db, count, rng, zero_in=-1):
+    """Largest angle of any symbol's rotated estimate from the true channel, per subframe."""
+    channel = nm.Channel(h0=1.0, h1=np.exp(-2.0j), frequency_offset_hz=50, initial_phase=0.7, snr_db=snr_db)
+    state = None
+    worst = []
+    for index in range(count):
+        absolute = 1 + period * index
+        sub = nm.Subframe(re_user=nm.re_user(0, absolute % 10, (absolute // 10) % 2, index == 0),
+                          abs_subframe=absolute, tx=nm.subframe_grid(rng.integers(0, 2, 304), 17, absolute % 10))
+        words = nm.quantize(channel.received(sub, rng), channel.scale)
+        if index == zero_in:
+            words = np.zeros(168, dtype=np.uint32)
+        job, state = frontend.estimate(state, words, sub.re_user, {"cell_id": 17, "soft_shift": 0})
+        step = job.step - 65536 if job.step >= 32768 else job.step
+        errors = []
+        for symbol, drift in enumerate(channel.symbol_phase(absolute)):
+            for h, true in ((job.h0, channel.h0), (job.h1, channel.h1)):
+                x, y = frontend.cordic_rotate(h[0], h[1], (job.phase + symbol * step) & 0xFFFF)
+                error = np.angle(complex(x, y) / (true * np.exp(1j * drift)), deg=True)
+                errors.append(abs(error))
+        worst.append(max(errors))
+    return worst
+
+
+@selftest
+def phase_loop(corrupt):
+    from nrx_model import frontend
+    rng = np.random.default_rng(91)
+    divide = frontend._divide
+    if corrupt:
+        # The step correction of the plain loop, not divided by the elapsed subframes
+        frontend._divide = lambda value, divisor: value
+    try:
+        expect(frontend.cordic_angle(0, 0) == 0, "the angle of a zero vector is not 0")
+        for period in (10, 12):
+            worst = max(_worst_phase_errors(frontend, period, 8.0, 100, rng)[30:])
+            expect(worst <= 45, f"subframes {period} apart at 8 dB: an estimate is {worst:.0f} degrees off")
+        worst = max(_worst_phase_errors(frontend, 1, 20.0, 70, rng, zero_in=60)[61:])
+        expect(worst <= 10, f"after an all-zero subframe an estimate is {worst:.0f} degrees off")
+    finally:
+        frontend._divide = divide
+
+
 # Decoder
 
 def _codeword_soft(rng, k, amplitude):
@@ -211,24 +256,27 @@ def _scalar_decoder(d0, d1, d2, k, f1, f2, engines, iterations):
                 for i in range(start, end):
                     alpha.append(forward(alpha[-1], i))
                 new_edges[("alpha", j)] = alpha[-1]
+                if j + 1 < engines:
+                    segment_end = edges[half].get(("beta", j + 1), unknown)
+                else:
+                    segment_end = known
+                    for x, z in reversed(tail):
+                        new = []
+                        for s in range(8):
+                            r1, r2, r3 = s >> 2 & 1, s >> 1 & 1, s & 1
+                            u = r2 ^ r3
+                            target, parity = step(s, u)
+                            new.append(wrap(segment_end[target] + (x if u == 0 else 0) + (z if parity == 0 else 0)))
+                        segment_end = new
                 windows = [(w, min(w + 32, end)) for w in range(start, end, 32)]
                 for number, (first, last) in enumerate(windows):
                     if number + 1 < len(windows):
-                        beta = unknown
+                        # The acquisition over the last window starts from the segment's end
+                        beta = segment_end if number + 2 == len(windows) else unknown
                         for i in range(windows[number + 1][1] - 1, windows[number + 1][0] - 1, -1):
                             beta = backward(beta, i)
-                    elif j + 1 < engines:
-                        beta = edges[half].get(("beta", j + 1), unknown)
                     else:
-                        beta = known
-                        for x, z in reversed(tail):
-                            new = []
-                            for s in range(8):
-                                r1, r2, r3 = s >> 2 & 1, s >> 1 & 1, s & 1
-                                u = r2 ^ r3
-                                target, parity = step(s, u)
-                                new.append(wrap(beta[target] + (x if u == 0 else 0) + (z if parity == 0 else 0)))
-                            beta = new
+                        beta = segment_end
                     for i in range(last - 1, first - 1, -1):
                         sums = [None, None]
                         for s in range(8):

@@ -231,6 +231,7 @@ module nrx_map_engine (
 
   logic       acquire_valid;
   logic       acquire_end;
+  logic       acquire_seed;
   logic [4:0] tap_slot;
   logic [2:0] alpha_load_d;
   logic [2:0] alpha_valid_d;
@@ -246,6 +247,7 @@ module nrx_map_engine (
     if (!rst_n) begin
       acquire_valid  <= 1'b0;
       acquire_end    <= 1'b0;
+      acquire_seed   <= 1'b0;
       alpha_load_d   <= 3'b000;
       alpha_valid_d  <= 3'b000;
       alpha_last_d   <= 3'b000;
@@ -255,6 +257,7 @@ module nrx_map_engine (
     end else begin
       acquire_valid  <= running && (period < windows_q) && (slot_plus + length_here >= 6'd32);
       acquire_end    <= running && (period < windows_q) && (slot == 5'd31);
+      acquire_seed   <= (period + 7'd2 == windows_q);
       alpha_load_d   <= {alpha_load_d[1:0], running && (period == 7'd0)};
       alpha_valid_d  <= {alpha_valid_d[1:0], running && (period >= 7'd1) && (period <= windows_q)
                                              && (slot_plus < length_back)};
@@ -316,7 +319,9 @@ module nrx_map_engine (
     beta_branch  <= make_branch(line[LINE - 1][16:8], line[LINE - 1][7:0]);
   end
 
-  // Acquisition, started unknown at the end of each window
+  // Acquisition, started unknown at the end of each window. Over the last
+  // window it starts from the segment-end beta instead, since a last window
+  // of a few steps would otherwise hand the window before it a guess.
   metrics_t acquire;
   metrics_t acquire_next;
   metrics_t acquired;
@@ -324,8 +329,10 @@ module nrx_map_engine (
   assign acquire_next = backward_step(acquire, acquire_branch);
 
   always_ff @(posedge engine_clk) begin
-    if (start_q || acquire_end) begin
+    if (start_q) begin
       acquire <= '0;
+    end else if (acquire_end) begin
+      acquire <= acquire_seed ? segment_end : '0;
     end else if (acquire_valid) begin
       acquire <= acquire_next;
     end

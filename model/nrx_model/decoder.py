@@ -5,6 +5,7 @@ of 32 steps. Windows meet only at their edges, so numpy computes every block of
 a batch, every engine and every window at once: alpha runs through each
 segment, and the beta of a window starts from an acquisition over the next
 window, from the previous iteration's segment-edge value or from the tail. The
+acquisition over a segment's last window starts from that segment-end beta. The
 same schedule also runs in floating point for the error-rate study.
 """
 
@@ -227,17 +228,23 @@ def half_iteration(arith, systematic, apriori, parity, tail_x, tail_z, engines,
     window_gain = window_gain.reshape(batch, engines, windows, WINDOW)
     window_parity = window_parity.reshape(batch, engines, windows, WINDOW)
 
-    # Beta at each window's end
-    end = np.empty((batch, engines, windows, STATES), dtype=arith.dtype)
-    acquired = arith.unknown((batch, engines, windows - 1))
-    for offset in range(WINDOW - 1, -1, -1):
-        stepped = _backward(arith, acquired, window_gain[:, :, 1:, offset], window_parity[:, :, 1:, offset])
-        acquired = np.where(valid[1:, offset, None], stepped, acquired)
-    end[:, :, :-1] = acquired
+    # Beta at each segment's end
     edge = arith.unknown((batch, engines))
     if beta_edges is not None:
         edge[:, :-1] = beta_edges[:, 1:]
     edge[:, -1] = _tail_beta(arith, tail_x, tail_z)
+
+    # Beta at each window's end. The acquisition over the last window starts
+    # from the segment's end beta, because a short last window would leave
+    # the window before it with almost no information.
+    end = np.empty((batch, engines, windows, STATES), dtype=arith.dtype)
+    acquired = arith.unknown((batch, engines, windows - 1))
+    if windows > 1:
+        acquired[:, :, -1] = edge
+    for offset in range(WINDOW - 1, -1, -1):
+        stepped = _backward(arith, acquired, window_gain[:, :, 1:, offset], window_parity[:, :, 1:, offset])
+        acquired = np.where(valid[1:, offset, None], stepped, acquired)
+    end[:, :, :-1] = acquired
     end[:, :, -1] = edge
 
     # Backward recursion of every window

@@ -66,6 +66,9 @@ CASES = {
     "long_saturated": (2560, "saturated", 8, False, 16),
     "long_budget": (2560, 0.55, 8, False, 17),
     "long_rotation": (2496, 0.55, 8, True, 22),
+    # Segments of 34 and 66 steps at P = 4 end in a window of two steps
+    "last_window_136": (136, 0.5, 8, False, 23),
+    "last_window_264": (264, 0.5, 8, True, 24),
 }
 
 

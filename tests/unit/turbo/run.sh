@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/decoder}
 engines=${ENGINES:-"4 2 1"}
 broken=${BREAK:-0}
-cases=${CASES:-"short_noisy short_saturated short_erased short_no_limit short_high_limit small_rotation middle_noisy middle_limit long_noisy long_saturated long_budget long_rotation"}
+cases=${CASES:-"short_noisy short_saturated short_erased short_no_limit short_high_limit small_rotation middle_noisy middle_limit long_noisy long_saturated long_budget long_rotation last_window_136 last_window_264"}
 here=$root/tests/unit/turbo
 
 mkdir -p "$out/models"
