@@ -505,6 +505,7 @@ module nrx_tb;
   int figure_proc;
   bit figure_armed;
   bit figure_running;
+  bit figure_clear;
   longint unsigned figure_start;
 
   initial begin
@@ -621,6 +622,7 @@ module nrx_tb;
             figure_armed = 1'b0;
             figure_running = 1'b1;
             figure_start = core_cycle;
+            figure_clear = harq_busy[1 - p] !== 1'b1 && m_axis_tvalid !== 1'b1;
           end
         end
         if (harq_busy[p] === 1'b0 && busy_before[p] === 1'b1) begin
@@ -679,6 +681,12 @@ module nrx_tb;
     end
     if (figure_running && figure_proc == harq_proc) begin
       figure_running = 1'b0;
+      // The figure counts from the end of the repetition cycle, so it is
+      // the attempt's own time only if the decoder and the output were free.
+      if (!figure_clear) begin
+        fail("attempt_cycles measured on an attempt that waited for the other process or the output");
+      end
+      $display("NOTE attempt_cycles taken with the decoder idle and the output empty: %0d", figure_clear);
       $display("FIGURE attempt_cycles %0d", core_cycle - figure_start);
     end
   endtask

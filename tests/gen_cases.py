@@ -339,6 +339,26 @@ def require(condition, message):
         raise AssertionError(message)
 
 
+class OtherCell:
+    """Front end that estimates with the global set but places the data REs for another cell_id."""
+
+    def __init__(self, frontend, cell_id):
+        self.frontend = frontend
+        self.cell_id = cell_id
+
+    def equalize(self, state, words, re_user, global_set, gap=False):
+        job, new_state = self.frontend.estimate(state, words, re_user, global_set, gap)
+        return self.frontend.soft_values(job, words, self.cell_id), new_state
+
+
+def status_with_cell(script, sf, cell_id):
+    """Status that the subframe would end with if the equalizer took the given cell_id."""
+    frontend = script.receiver.frontend
+    other = copy.deepcopy(script.receiver, {id(frontend): frontend})
+    other.frontend = OtherCell(frontend, cell_id)
+    return other.subframe(sf.words, sf.re_user, sf.gap)
+
+
 # Cases
 
 def case_workload(engines):
@@ -431,7 +451,8 @@ def case_sizes(engines):
 
 
 def case_position_map(engines):
-    """A full RV 0 pass at K = 2560, E = 3040, at a noise level where the iterations vary."""
+    """A full RV 0 pass at K = 2560, E = 3040, at a noise level where the iterations vary, and new blocks at
+    K = 456 whose first values reach the read-modify-write back to back."""
     s = Script("position_map", engines)
     rng = np.random.default_rng(303)
     gset = nm.GlobalSet(cell_id=101, early_stop=1, max_iterations=8)
@@ -448,6 +469,30 @@ def case_position_map(engines):
         s.wait_done()
     iterations = [status.iterations for status in statuses_of(s, first)]
     require(any(1 < count < 8 for count in iterations), f"iterations {iterations} do not vary")
+
+    # New blocks at K = 456 after a reception gap. The values that queue behind the bank clear reach the
+    # read-modify-write back to back, and codeword bits 3 and 6 then share word 2 of bank 1 three cycles
+    # apart, so bit 6 must take the word from its own pipeline. These noise draws were picked so that bit 6
+    # one lower in the soft buffer changes the attempt's status.
+    gset = nm.GlobalSet(cell_id=33, early_stop=1, max_iterations=8, gap_limit=4)
+    pset = nm.process_set(456, n_sf=2, m_rep=1, rnti=0x1357)
+    s.writes(nm.register_writes(gset, {0: pset}))
+    addresses = nm.codeword_addresses(pset.k, pset.e_length)
+    require(addresses[3] // 4 == addresses[6] // 4 == 512 + 2, "bits 3 and 6 must share word 2 of bank 1")
+    place = np.unravel_index(int(addresses[6]), (4, 512, 4))
+    for seed in (30062, 40237):
+        link = Link(gset, nm.Channel(h0=0.8, h1=0.6j, snr_db=8.0), np.random.default_rng(seed))
+        sfs, _ = send(link, pset, 0, [0, 1])
+        sfs[0].gap = True
+        s.idle(8000)
+        s.subframes(sfs)
+        s.wait_done()
+        right = s.receiver.statuses[-1]
+        lower = s.receiver.processes[0].buffer.copy()
+        lower[place] -= 1
+        wrong = nm.decode(*nm.read_streams(lower, pset.k), f1=pset.f1, f2=pset.f2, engines=engines, trace=True)
+        require((right.crc_ok, right.iterations) != (bool(wrong.crc_ok), wrong.iterations),
+                f"draw {seed}: bit 6 one lower must change the status ({right} against {wrong.iterations})")
     return s
 
 
@@ -743,6 +788,29 @@ def case_config_rewrite(engines):
     s.wait_done()
     require([status.iterations for status in s.receiver.statuses[-2:]] == [8, 3],
             "max_iterations written during an attempt applies from the next attempt")
+
+    # A cell_id write that lands while a high-rate block's only subframe is processed. Its NRS symbols keep
+    # the data positions of the old cell_id (300 and 302 differ modulo 3), and a block equalized with the
+    # new positions would end differently, so the status shows which one the subframe took.
+    dense = nm.process_set(256, n_sf=1, m_rep=1, rnti=0x6666)
+    before = dataclasses.replace(gset, cell_id=300, early_stop=1, max_iterations=8, soft_shift=0)
+    after = dataclasses.replace(before, cell_id=302)
+    s.writes(before.writes() + dense.writes(1))
+    old_cell = Link(before, link.channel, rng)
+    sfs, _ = send(old_cell, dense, 1, [20])
+    s.subframe(sfs[0])
+    s.wait_done()
+    sfs, _ = send(old_cell, dense, 1, [21])
+    wrong = status_with_cell(s, sfs[0], after.cell_id)
+    right = s.subframe(sfs[0])
+    s.writes(after.writes())
+    s.wait_done()
+    require(right.crc_ok and (wrong.crc_ok, wrong.iterations) != (right.crc_ok, right.iterations),
+            f"the subframe under the write must show its cell_id: {right} against {wrong}")
+    sfs, _ = send(Link(after, link.channel, rng), dense, 1, [22])
+    s.subframe(sfs[0])
+    s.wait_done()
+    require(s.receiver.statuses[-1].crc_ok, "the block after the cell_id write must pass")
     return s
 
 
@@ -1043,7 +1111,7 @@ def main():
             continue
         script = build(args.engines)
         length, statuses = script.save(args.out)
-        content = (build.__doc__ or globals()["case_" + name].__doc__).strip()
+        content = " ".join((build.__doc__ or globals()["case_" + name].__doc__).split())
         rows.append(f"   * - {name}\n     - {content}\n     - {statuses}\n     - {length}")
         print(f"{name}: {length} script words, {statuses} statuses")
     if not args.only:
