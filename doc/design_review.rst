@@ -125,3 +125,52 @@ Second review
      - Moderate
      - ``m_axis_tuser[0]`` marks the first word of every block, and a receiver discards an unfinished block when it arrives
      - Run ``test=packet_resets``, with a core reset at each word of a short packet. The next packet starts with ``m_axis_tuser[0]`` and is complete.
+
+Review of the architecture changes
+----------------------------------
+
+Three changes made after the reviews above went through the same kind of review, by a reader who had no part in them and got only the requirements and the plan: the estimator's second-order phase loop, the decoder's shared index sequences with rotation crossbars, and the early end of an attempt's last second half-iteration. The reader worked each case on the plan's own equations. The findings were checked on the model, and each fix went into the model, the RTL and the plan together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 25 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AR1
+     - One NPDSCH subframe per frame, so ten subframes pass between estimates and no restart comes. Each correction of the slot angle comes back in the next error multiplied by about -d/4 for d elapsed subframes, so at d = 10 the loop rings and at d = 12 it diverges. At 50 Hz and 0 dB, 51% of the channel estimates were more than 45 degrees off.
+     - Serious
+     - The correction of the slot angle is divided by d, rounded towards zero, by a small divider beside the second rotation pass. At the same case no estimate is more than 45 degrees off.
+     - Front-end unit tests with one subframe per frame, with subframes 12 apart under a raised ``GAP_LIMIT``, against the model; the model's self-test ``phase_loop``
+   * - AR2
+     - At -10 dB with every subframe carrying NPDSCH the loop gains chosen at 8 dB leave 12.8% of the estimates beyond 45 degrees.
+     - Moderate
+     - From the 63rd subframe after a restart, and while subframes are at most 5 apart, the loop takes half its gains. That leaves 7.1%. Earlier or at wider spacing the lower gains did worse, so the switch waits.
+     - Front-end unit test of 100 subframes at -5 dB, which fails when the model's rule changes
+   * - AR3
+     - At K = 136 and P = 4 each segment ends in a window of two steps, whose acquisition starts unknown although the beta at the segment end is known. The block error rate was 0.114 against 0.049 with the fix at -0.5 dB, about 0.3 dB lost at every K whose last window is short.
+     - Moderate
+     - The acquisition over a segment's last window starts from the segment-end beta, with no extra cycle
+     - Turbo unit tests ``last_window_136`` and ``last_window_264`` at P = 1, 2 and 4, bit-exact against the model, which fail on the old RTL
+   * - AR4
+     - The plan gave the bank rotation for P = 4 only. At K = 40, P = 2 its formula sent engine 1 to bank 0 or 2 where index 33 lies in bank 3.
+     - Moderate
+     - The RTL and the model were right. The plan now gives the shift as f1 j W mod K and the rotation as f1 j 4 / P places mod 4.
+     - A comparison of the RTL's rotation with the plan's formula at every step of all 188 sizes at P = 1, 2 and 4; turbo unit tests at P = 2 with f1 of 1 and 3 mod 4
+   * - AR5
+     - The CORDIC gave the angle of a zero vector as about 100 degrees, so one all-zero subframe during tracking moved the phase step and the next subframe's worst estimate was 83 degrees off.
+     - Minor
+     - The angle of (0, 0) is 0, so a zero error vector leaves theta and the step as they are
+     - Front-end unit test with an all-zero subframe in mid-block; the model's self-test ``phase_loop``
+   * - AR6
+     - The cycle figure of the workload run counts from the rise of ``harq_busy``, so an attempt that waits for the other process's attempt or for the output reads about 20,000 cycles against the limit of 12,000.
+     - Minor
+     - The workload run measures an attempt that found the decoder idle and the output empty, and says so
+     - Run ``test=workload``, which prints the condition with ``FIGURE attempt_cycles``
+
+The reader found sound: every engine's access in the interleaved half goes to a different bank in every cycle and the backward stepper reproduces the interleaver at every step and window edge; extrinsic reads and delayed writes never meet on one word; the cycle budget at P = 1, 2 and 4 (10,970, 20,570 and 39,770 cycles); the early end of an attempt loses nothing that a later step needs; and the loop in normal operation at 0 and 50 Hz with subframes 0, 5 and 9 skipped, restarts, the 16-bit angle wrap and saturation.
+
+Two weaknesses remain open. At a spacing of ten subframes a step about 100 Hz off turns theta by whole turns between subframes, so only the slow filter of the slot angle pulls it back (2 of 8 runs at 0 Hz and 0 dB settled 12 to 13 degrees off). The gap counter runs from one processing start to the next, so a long wait in the RE buffer shortens the measured gap; a time stamp at arrival would close that.

@@ -104,7 +104,7 @@ The estimator and the equalizer work on one subframe at a time, in integer arith
 
 RE words hold I and Q as 16-bit two's complement values. The LS estimates and their sums are exact at any input level, but the estimate handed to the equalizer grows by about 2.33 and the equalizer's rotated estimate by about 3.84 against a port coefficient, and both saturate at 16 bits. A port coefficient should therefore stay below about 2^13 LSB. The model's channel uses 2048 LSB for a unit coefficient.
 
-Only subframes that the estimator processes touch its state. A dropped subframe changes nothing, and a subframe that waits in the RE buffer is estimated when it starts. The filters restart from the subframe's own NRS after a core reset and after a gap of more than ``GAP_LIMIT`` units (see Subframe timing).
+Only subframes that the estimator processes touch its state. A dropped subframe changes nothing, and a subframe that waits in the RE buffer is estimated when it starts. The filters restart from the subframe's own NRS after a core reset and after a gap of more than ``GAP_LIMIT`` units (see Subframe timing). The gap counter is 16 bits wide and counts whole units of 1024 core_clk cycles. It returns to 0 in the cycle in which the estimator accepts a subframe for processing, and it stops at 65,535 instead of wrapping. A subframe restarts the filters when the count at its own acceptance exceeds ``GAP_LIMIT``, so a value of 65,535 never restarts them. Because the count runs from one processing start to the next, a wait of the earlier subframe in the RE buffer shortens the measured gap by the length of that wait.
 
 CORDIC
 ~~~~~~
@@ -113,7 +113,9 @@ The CORDIC runs 14 micro-rotations with the table ``atan(i) = round(atan(2^-i) *
 
 A rotation of (x, y) by angle a first turns by the nearest quarter turn, ``q = ((a + 8192) >> 14) % 4``, which maps (x, y) to (x, y), (-y, x), (-x, -y) or (y, -x), and leaves ``z = a - 16384*q`` as a signed value from -8192 to 8191. Micro-rotation i then gives ``(x - (y >> i), y + (x >> i), z - atan(i))`` when z is 0 or more and ``(x + (y >> i), y - (x >> i), z + atan(i))`` otherwise.
 
-The angle of (x, y) starts from z = 0, or from z = 32768 with (x, y) negated when x is negative. Micro-rotation i then gives ``(x + (y >> i), y - (x >> i), z + atan(i))`` when y is 0 or more and ``(x - (y >> i), y + (x >> i), z - atan(i))`` otherwise, and the angle is z modulo 2^16.
+The angle of (x, y) starts from z = 0, or from z = 32768 with (x, y) negated when x is negative. Micro-rotation i then gives ``(x + (y >> i), y - (x >> i), z + atan(i))`` when y is 0 or more and ``(x - (y >> i), y + (x >> i), z - atan(i))`` otherwise, and the angle is z modulo 2^16. The angle of (0, 0) is 0. The micro-rotations alone would add up every table entry, to 18,181 (about 100 degrees), and a blank subframe would then throw the phase loop off.
+
+Inputs are 20-bit signed values. Internally x and y have 24 bits, two of them fraction, which hold every input below times the CORDIC gain, and z has 16 bits.
 
 LS estimates and noise
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -153,12 +155,14 @@ The filters count the subframes n since the last restart (0 at the restart, then
      - 3
      - 3
 
-The filtered slot angle A has 24 bits, 8 of them fraction. At a restart ``A = 256*psi``, and otherwise ``A = A + (wrap24(256*psi - A) >> ws)``, modulo 2^24, where wrap24 takes the difference as a signed 24-bit value. The step is ``step = ((A >> 8) * 9362 + 32768) >> 16``, since 9362 is 2^16 / 7 rounded.
+The filtered slot angle A has 24 bits, 8 of them fraction. At a restart ``A = 256*psi``, and otherwise ``A = A + (wrap24(256*psi - A) >> ws)``, modulo 2^24, where wrap24 takes the difference as a signed 24-bit value. The step is ``step = ((A >> 8) * 9362 + 32768) >> 16``, since 9362 is 2^16 / 7 rounded. A is read as a signed 24-bit value here, so ``A >> 8`` is a signed 16-bit value and a negative offset gives a negative step (-234 at -50 Hz).
 
 Accumulated phase
 ~~~~~~~~~~~~~~~~~
 
-The phase theta belongs to symbol 0 of the subframe. It is 0 at a restart. Otherwise, before the correction below, with ``a = 10*frame_odd + subframe`` and the previous processed subframe's a', the subframe has ``d = (a - a') % 20`` subframes of distance, where 0 counts as 20, and ``theta = theta' + 14*d*step``. Symbol l of the subframe has the phase ``theta + l*step``. At 50 Hz the step is 234, so from subframe 4 to subframe 6, with subframe 5 skipped, d is 2 and theta advances by 6552.
+The phase theta belongs to symbol 0 of the subframe. It is 0 at a restart. Otherwise, before the correction below, with ``a = 10*frame_odd + subframe`` and the previous processed subframe's a', the subframe has ``d = (a - a') % 20`` subframes of distance, where 0 counts as 20, and ``theta = theta' + 14*d*step``. The step in this sum is the subframe's own, computed from A after the update by this subframe's psi and before the correction below. Symbol l of the subframe has the phase ``theta + l*step``. At 50 Hz the step is 234, so from subframe 4 to subframe 6, with subframe 5 skipped, d is 2 and theta advances by 6552.
+
+The distance d ranges from 1 to 20. At the reset ``GAP_LIMIT`` of 1016 units, subframes that are processed as they arrive are at most 10 apart, because a distance of 11 subframes (1,117 units) restarts the filters. A larger d is seen only after a wait in the RE buffer or with a larger ``GAP_LIMIT``, and a value of 1,218 units or more lets d = 12 through.
 
 Channel filter and phase correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,10 +171,57 @@ Each sum T(p, l) is rotated by ``-(theta + l*step)`` and the four results of a p
 
 Otherwise the estimator first measures how far the accumulated phase has strayed. A step that is a little wrong makes theta drift steadily, and the channel filter would then lag the drift by about seven subframes' worth. With ``u = sat16(U >> 2)`` and ``h = sat16(H >> 2)`` per part, the error vector ``E = u(p=0)*conj(h(p=0)) + u(p=1)*conj(h(p=1))`` is exact, it is halved until both parts lie in [-2^18, 2^18) as C is, and its angle e (signed) gives the corrections:
 
-* ``theta = theta + (e >> 1)``
-* ``A = A + 32*e``, modulo 2^24, which acts on the step from the next subframe on
+* ``theta = theta + (e >> k)``
+* ``A = A + c``, modulo 2^24, which acts on the step from the next subframe on, with ``c = g*e / d`` rounded towards zero (``c = sign(e) * floor(g*|e| / d)``)
 
-The sums T are then rotated again with the corrected theta and the same step, and these U(p) go into the filter, ``H = H + ((U - H) >> w)`` for I and Q. This is a second-order loop around the channel filter. In the model's channel at 8 dB and 50 Hz, over two K = 2560 codewords sent four times each, it left 952 soft values of the wrong sign where the open loop left 2,309, and integral gains of 128 and more made it unstable. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
+The gains are k = 2 and g = 16 for a subframe with n of 63 or more and d of 5 or less, and k = 1 and g = 32 otherwise. An E of (0, 0) has the angle 0, so a subframe without signal leaves theta and A as they are. The RTL divides ``g*|e|``, at most 2^20, by d with a restoring divider that makes one quotient bit a cycle. The division and the update of A take 23 cycles and overlap the second pass of rotations, so the estimator takes no longer.
+
+A step error shows up in the next e multiplied by 14*d, so the division by d keeps the loop's gain the same at every distance. Without it the loop rings with alternating sign at d = 10 and diverges from d = 12 on. The lower gains let less of the noise of e into theta and the step, which pays at low SNR when the subframes are close together. Subframes far apart need the higher gains, because the noise of the step reaches theta 14*d times over and only the loop works it off. In model runs the lower gains gave a larger error than the higher ones from d = 10 on and about the same at d = 5. We also keep the higher gains until n = 63, where the slot angle filter has reached ``ws`` = 6. A switch at n = 15 left the step noisy while the phase correction was already small, and subframes 12 apart then strayed beyond 45 degrees in 1.7 % of the estimates between n = 15 and n = 80 at 8 dB.
+
+The sums T are then rotated again with the corrected theta and the same step, and these U(p) go into the filter, ``H = H + ((U - H) >> w)`` for I and Q. This is a second-order loop around the channel filter. The table gives the model's phase error at 50 Hz with unit port coefficients, over 8 runs of 400 processed subframes, leaving out the first 80 of each. The error is the angle between each symbol's rotated estimate and the true channel of that symbol and port, and an error beyond 45 degrees turns a QPSK bit even without noise. "Plain" is the loop with ``A = A + 32*e`` and ``theta = theta + (e >> 1)`` throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NPDSCH subframes, SNR per RE
+     - Plain loop, rms error
+     - Plain loop, beyond 45 degrees
+     - Loop with division and staged gains, rms error
+     - Loop with division and staged gains, beyond 45 degrees
+   * - every 10th, 8 dB
+     - 31.8 degrees
+     - 9.6 %
+     - 3.3 degrees
+     - 0 %
+   * - every 10th, 0 dB
+     - 69.0 degrees
+     - 51 %
+     - 8.4 degrees
+     - 0 %
+   * - every 12th, 8 dB, ``GAP_LIMIT`` 1,300
+     - 78.0 degrees
+     - 61 %
+     - 3.4 degrees
+     - 0 %
+   * - every 5th, -5 dB
+     - 30.9 degrees
+     - 12.3 %
+     - 15.1 degrees
+     - 0.56 %
+   * - all but 0, 5 and 9, 8 dB
+     - 3.1 degrees
+     - 0 %
+     - 2.7 degrees
+     - 0 %
+   * - all but 0, 5 and 9, -10 dB
+     - 36.7 degrees
+     - 15.1 %
+     - 26.9 degrees
+     - 8.1 %
+
+Subframes far apart leave one weakness. At d = 10 a step that is 468 off (about 100 Hz) turns theta by whole turns from one processed subframe to the next, so e cannot see it, and only the slot angle filter pulls the step back, at its weight of 1/256. In model runs at 0 Hz, 0 dB and d = 10, two of eight runs settled near such a step, with a mean error of about -12 degrees against 0 degrees in the others. No run at 8 dB showed it. The step that is off by whole turns is 65536 / (14*d), which is 234 (50 Hz) at d = 20.
+
+U and H are signed 24-bit values. A sum T needs 19 bits at most (2^17 for both parts at full-scale input), and U stays below 4 * 1.65 * sqrt(2) * 2^17, about 1.22 * 10^6, so neither U nor H can wrap. The noise measure and F are unsigned 35-bit values. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
 
 The estimator hands the equalizer ``h(p) = sat16(H(p) >> 3)``, theta, the step and the shift ``clamp(bits(F) - 3 + soft_shift, 0, 31)``, where bits(F) is the number of bits of F (0 for 0) and ``soft_shift`` is signed.
 
@@ -217,7 +268,7 @@ Extrinsic values: each metric is first taken relative to state 0 of its own set,
 
 Half-iterations: the first uses natural order, ``La(k) = E(k)``, ``Lp = Lp1(k)``, and writes ``E(k)``. The second uses interleaved order: at step i, ``Ls = d0(Pi(i))``, ``La = E(Pi(i))``, ``Lp = Lp2(i)``, and it writes ``E(Pi(i))``, with ``Pi(i) = (f1*i + f2*i*i) % K``. In the first half-iteration of an attempt, La is 0 whatever the store holds.
 
-Segments and windows: engine j of P covers steps ``[j*W, (j+1)*W)`` with ``W = K / P``, in windows of 32 steps from the segment start (the last may be shorter). Alpha runs through the whole segment. At the segment start it is the known state 0 for j = 0, and otherwise the alpha that engine j - 1 reached at its segment end in the previous iteration's same half-iteration (unknown in the first iteration). Beta at the end of a window that is not the segment's last comes from an acquisition that starts unknown at the end of the next window and runs back over that window. At the end of segment j < P - 1 it is the beta that engine j + 1 reached at its segment start in the previous iteration's same half-iteration (unknown in the first iteration). At K it is found from the tail: beta(K+3) is the known state 0, and each of the three tail steps uses only the terminating transition ``u = r2 ^ r3`` with La = 0, on (x(K+t), z(K+t)) in the first half-iteration and (x'(K+t), z'(K+t)) in the second.
+Segments and windows: engine j of P covers steps ``[j*W, (j+1)*W)`` with ``W = K / P``, in windows of 32 steps from the segment start (the last may be shorter). Alpha runs through the whole segment. At the segment start it is the known state 0 for j = 0, and otherwise the alpha that engine j - 1 reached at its segment end in the previous iteration's same half-iteration (unknown in the first iteration). Beta at the end of a window that is not the segment's last comes from an acquisition that runs back over the next window. The acquisition starts unknown at the end of that window, or from the segment-end beta when that window is the segment's last. The segment-end beta of segment j < P - 1 is the beta that engine j + 1 reached at its segment start in the previous iteration's same half-iteration (unknown in the first iteration). At K it is found from the tail: beta(K+3) is the known state 0, and each of the three tail steps uses only the terminating transition ``u = r2 ^ r3`` with La = 0, on (x(K+t), z(K+t)) in the first half-iteration and (x'(K+t), z'(K+t)) in the second. A last window can be as short as two steps (K = 136 at P = 4 gives segments of 34), and two steps from an unknown state would leave the window before it with an almost arbitrary beta. With the acquisition started unknown there, the model's bit-exact decoder at 0 dB Es/N0 and E = 3K + 12 failed 2.8% of 20,000 blocks at K = 136 instead of 0.6%, and 0.7% at K = 264 instead of 0.08%.
 
 Iterations and early stop: iteration n runs the first and then the second half-iteration. The hard decisions of each first half-iteration fill the hard-decision buffer, and the CRC-24A (generator 0x864CFB, register starting at 0) over a(0) to a(K-1) is found during the following second half-iteration. When early stop is on and the remainder is 0 with no zero LLR flagged, the attempt ends there with ``n`` iterations and passes. Otherwise it ends after ``max_iterations`` iterations, passing if the check of the last first half-iteration passed. The decoded block is a(0) to a(K-25).
 
@@ -271,13 +322,13 @@ The combiner handles this in a pipeline of four stages. A value presents its rea
 Decode schedule
 ---------------
 
-An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window, and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes the metrics of every even step, taken relative to state 0, into a store of 16 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
+An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window (from the segment-end beta for the segment's last window), and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes the metrics of every even step, taken relative to state 0, into a store of 16 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
 
-A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles.
+A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles. Step s of every window is read in slot 31 - s of its period, so a last window of L steps fills the last L slots and nothing is read in the first 32 - L. The delay line's taps then serve it as they serve a full window: the alpha recursion takes its steps in the first L slots of the next period, and the beta recursion in the last L slots of the period after.
 
-All engines run in lockstep, at the same step t of their segments, so one index sequence serves them all. In the natural half engine j reads index t + jW, which lies in bank j at P = 4 (banks 2j and 2j + 1 in turn at P = 2, and all four in turn at P = 1), at the same offset as the other engines. In the interleaved half the index of engine j is ``Pi(t + jW)``. Because f2 is even and K a multiple of 8, that equals ``Pi(t) + f1*j*K/4`` modulo K, so all engines again read the same offset, and the bank of engine j is the bank of ``Pi(t)`` moved by j places (by -j places when f1 is 3 modulo 4 at P = 4). This is the contention-free property of the QPP interleaver in explicit form. It holds for the reads and for the writes, which follow the reads by a fixed delay. Parity 2 is read at the natural index from the engine's own bank.
+All engines run in lockstep, at the same step t of their segments, so one index sequence serves them all. In the natural half engine j reads index t + jW, which lies in bank j at P = 4 (banks 2j and 2j + 1 in turn at P = 2, and all four in turn at P = 1), at the same offset as the other engines. In the interleaved half the index of engine j is ``Pi(t + jW)``. Because f2 is even and K a multiple of 8, that equals ``Pi(t) + f1*j*W`` modulo K, a whole number of quarters of K. All engines therefore read the same offset again, and the bank of engine j is the bank of ``Pi(t)`` moved by ``f1*j*4/P`` places modulo 4. Since f1 is odd, that is 2j places at P = 2, and at P = 4 it is j places when f1 is 1 modulo 4 and -j places when f1 is 3 modulo 4. For example, at K = 40 (f1 = 3, f2 = 10) and P = 2, Pi(1) = 13 lies in bank 1 at offset 3, and engine 1 reads Pi(21) = 33 in bank 3 at offset 3. This is the contention-free property of the QPP interleaver in explicit form. It holds for the reads and for the writes, which follow the reads by a fixed delay. Parity 2 is read at the natural index from the engine's own bank.
 
-Three index sequences therefore serve the whole decoder: one for the systematic and extrinsic reads, one for the parity reads and one for the extrinsic writes. Each produces the windows in order, each from its last step to its first. A forward stepper runs one window ahead with the two modular additions ``Pi(i+1) = Pi(i) + g(i)`` and ``g(i+1) = g(i) + 2*f2``, and at the end of each window hands the top index of the window to a backward stepper, which steps down by the matching subtractions. The read address goes to all four banks alike, and the data of each bank is registered at the centre. Each engine takes the byte of its bank through a four-way selection and each extrinsic bank takes the value of its engine through another, so the crossbars reduce to rotations by a bank number that changes once a step.
+Three index sequences therefore serve the whole decoder: one for the systematic and extrinsic reads, one for the parity reads and one for the extrinsic writes. Each produces the windows in order, each from its last step to its first. A forward stepper runs one window ahead with the two modular additions ``Pi(i+1) = Pi(i) + g(i)`` and ``g(i+1) = g(i) + 2*f2``, and at the end of each window hands the top index of the window to a backward stepper, which steps down by the matching subtractions. The forward stepper goes no further than step W - 1 of the segment, so the top that it hands over for a short last window is W - 1. The read address goes to all four banks alike, and the data of each bank is registered at the centre. Each engine takes the byte of its bank through a four-way selection and each extrinsic bank takes the value of its engine through another, so the crossbars reduce to rotations by a bank number that changes once a step.
 
 The hard decisions of each first half-iteration go to the hard-decision buffer, and the CRC-24A runs over it 32 bits a cycle during the second half-iteration. That takes 80 cycles at K = 2560, against a half-iteration of 721 at P = 4. A CRC pass counts only if no log-likelihood ratio of the decision was exactly 0. Without that rule an all-zero soft buffer would pass, because all LLRs are then 0, so are all hard decisions, and the all-zero block has a CRC-24A remainder of 0. Such an attempt fails instead, and the process goes on accumulating.
 
@@ -288,7 +339,7 @@ Cycle budget
 
 The requirements allow one eight-iteration attempt on the largest block at most 44,000 / P + 1,000 cycles. The first estimate of the plan gave each half-iteration W + 2L steps and 16 cycles of pipeline, and the attempt 200 cycles for its start, the CRC and the status. The RTL's half-iteration takes one cycle more, and the rest takes less.
 
-An attempt starts with 4 cycles of setup and 36 cycles in which the forward stepper of the interleaver is primed and the 12 tail values are read. Each half-iteration then takes H = 32 x ceil(W / 32) + 81 cycles: one period of 32 cycles for each window, two more periods for the alpha and beta recursions to finish, and 17 cycles for the SRAM reads, the centre registers and the extrinsic pipeline. The CRC of a first half-iteration starts 32 cycles into the following second half-iteration and takes one cycle for each of the ceil(K / 32) words, plus four. An attempt ends as soon as the CRC of its last first half-iteration is known, so its last second half-iteration stops early. Its extrinsic values would serve no further half-iteration. An attempt of n iterations therefore takes 75 + (2n - 1) x H + ceil(K / 32) cycles from the decoder's start to its end, which matches the counts that the decoder's unit testbench prints (190 cycles for one iteration at K = 40 and P = 4). With early stop off at K = 2560:
+An attempt starts with 3 cycles of setup, counting the one that takes the start, and 36 cycles in which the forward stepper of the interleaver is primed and the 12 tail values are read. Each half-iteration then takes H = 32 x ceil(W / 32) + 81 cycles: one period of 32 cycles for each window, two more periods for the alpha and beta recursions to finish, and 17 cycles for the SRAM reads, the centre registers and the extrinsic pipeline. The CRC of a first half-iteration starts 32 cycles into the following second half-iteration and takes one cycle for each of the ceil(K / 32) words, plus four. An attempt ends as soon as the CRC of its last first half-iteration is known, so its last second half-iteration stops early. Its extrinsic values would serve no further half-iteration. The cut flushes the decoder rather than draining it. The index sequences stop when the attempt ends, only the two extrinsic writes already registered still land, and the engines' clock gate closes two cycles later with their pipelines frozen. None of that state is used again, because the next attempt restarts the engines' counters and recursions, and its first half-iteration takes La as 0 and the edge metrics as unknown. An attempt of n iterations therefore takes 75 + (2n - 1) x H + ceil(K / 32) cycles from the decoder's start to its end, which matches the counts that the decoder's unit testbench prints (190 cycles for one iteration at K = 40 and P = 4). With early stop off at K = 2560:
 
 .. list-table::
    :header-rows: 1
@@ -432,15 +483,17 @@ Every clock net from the root down to the leaf buffers is routed on met3 and met
 Floorplan and clocking
 ----------------------
 
-The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline is scaled so that this is 56%, and the die area then joins the specification's limits as a goal. The first floorplan uses 3030 x 1894 um, derived in the section Sizes and margins. Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin and the two uplink stages are fixed on legal sites beside their pins before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
+The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline was scaled so that this is 56%, which gives 3116 x 1948 um (section Sizes and margins). Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin and the two uplink stages are fixed on legal sites beside their pins before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
 
-Almost all of the logic sits between two rows of soft banks, arranged in four stripes from west to east, one for each engine.
+Almost all of the logic sits in one band between two rows of soft banks. The macros that do not fit in the rows stand where nothing has to cross them.
 
-* Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The macros of the row stand about 58 um apart.
+* Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The row ends keep 45 um for the macros' side pins, and the three gaps between the macros share the rest of the width, about 98 um each.
 * Process 1's banks form the mirrored row (MX) along the south edge. The strip between them and the south edge holds their port-1 registers, the output unit and the status logic.
-* A corridor of about 80 um runs the full width directly below the north row. It carries the uplink bus on met3, and on met1 within the keep-out band of the row, with one register stage near each end. The horizontal run of the core_clk trunk has met3 tracks reserved in it. Cells may be placed in the corridor, since the middle region would otherwise hold almost all of the logic.
-* The RE buffer stands at the centre just below the corridor, under the north row's middle gap, through which the RE input arrives. It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner.
-* The four extrinsic banks stand about 80 um north of the south row, leaving a channel along it, one bank in the middle of each stripe. The two inner ones are moved outward to leave 40 um beside the column of the RE buffer. Engine j fills stripe j round extrinsic bank j. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
+* The extrinsic banks stand in two stacks at the west and east ends of the band, banks 0 and 1 in the west one and 3 over 2 in the east one, with 45 um to the die edge for their side pins. In each stack the two banks turn their port-0 faces towards a 40 um gap between them. Engines 0 and 1 lie in the western half of the band and engines 2 and 3 in the eastern half.
+* A corridor of about 80 um runs between the tops of the stacks and the north row. At the ends it carries the uplink bus from its west pins and to its east pins, with one register stage near each end. Cells may be placed in the corridor.
+* The RE buffer stands alone at the centre, 150 um below the north row's middle gap, through which the RE input arrives. It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
+
+The first floorplan had the RE buffer and the extrinsic banks in one band across the middle, which left 527 um of the die's width to the 5,800 nets that crossed it, and could not be routed (run record "Second floorplan and wire-length placement").
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +511,7 @@ Almost all of the logic sits between two rows of soft banks, arranged in four st
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay of the clock tree cancels. The port registers of each interface must then sit within the sign-off window of that mean, which is 3% of the period or 500 ps in a design with macros.
 
-The core_clk root is at the north edge. Its trunk runs south through the middle gap of the north row on met4, east and west along the corridor on met3, and south down each stripe on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
+The core_clk root is at the north edge. Its trunk runs south through the middle gap of the north row on met4, east and west on met3, and south on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
 
 The power grid has met1 rails along the rows, met4 straps and met5 straps over the whole die. Each supply has a 1.6 um met4 strap every 25.76 um and a 1.6 um met5 strap every 27.2 um. At that met4 pitch each 28 um piece of row between two row macros holds a whole strap of each supply. The SRAMs' met4 supply bars join the met5 straps through a macro grid. The grid must hold the static drop to 3% on each rail, taking each 512x32 macro at 3 mW and each 1024x8 at 2 mW, 35 mW for the 13 macros, with the power of the logic from the activity of the workload run of the testbench. A first static analysis on a placed design, with the default switching activity (0.29 W in all) and every met5 strap as a source, gave a worst drop of 4.2 mV on VDD and 4.0 mV on VSS, about 0.26% of 1.60 V (run record "Static drop of the first grid"). That figure is an estimate, because the real bumps and the workload's activity were not used and sign-off's drop check has not been run.
 
@@ -496,13 +549,13 @@ Uplink bus
 
 The 128-bit sample bus of the uplink transmitter and its valid cross from the west edge to the east edge through two register stages of ours, which makes three cycles from the sending register to the receiving one. The input and output delays are 4.3 ns each, so the first stage stands near the west edge and the second near the east edge, and the path between them spans about 2.9 mm. In the extraction settings of the platform met3 has about 0.16 ohm and 0.21 fF per um, about 0.45 kohm and 0.62 pF over that span. With repeaters about 1 mm apart for the 0.75 ns slew limit, we expect about 2 ns, which leaves most of the period.
 
-The bus needs 129 horizontal tracks in the corridor. At the met3 pitch of 0.68 um the 80 um corridor has 117, and the double-width trunk takes about three of them. The remaining 15 or so bus signals run on met1 within the 15 um keep-out band of the north row, where no cells stand and met1 has about 30 free tracks between the rails.
+The bus needs 129 horizontal tracks where it passes the stacks. At the met3 pitch of 0.68 um the corridor of about 80 um has about 117, so the rest run on met1, and its pins reach 60 um up into the end strips beside the north row.
 
 Outline
 ~~~~~~~
 
-The nine 512x32 macros measure 683.1 x 416.5 um and the four 1024x8 macros 455.3 x 446.5 um, 3.37 mm2 together, and their keep-out rings add 0.42 mm2. The figure of about 3.2 mm2 for the macros in the requirements is below their LEF size. With the first estimate of 1.08 mm2 of cells at 56%, the die is 3.37 + 0.42 + 1.08 / 0.56 = 5.72 mm2, about 3030 x 1894 um at 1.6:1, and the first floorplan uses that outline. That is above the estimate of 5.3 mm2 in the requirements because of the macros' real size and their rings. The netlists are larger than that first estimate. With scan flops in place the first one had 1.415 mm2 of cells, 74.8% of the room that the first outline leaves, and a later one 1.229 mm2, 65.0%. For the latest netlist the floorplan check derives about 3116 x 1948 um for 56% (about 3.37 + 0.42 + 1.23 / 0.56 = 5.99 mm2). The outline is fixed from the synthesized area at RTL freeze (run record "Outline for 56% utilization").
+The nine 512x32 macros measure 683.1 x 416.5 um and the four 1024x8 macros 455.3 x 446.5 um, 3.37 mm2 together, and their keep-out rings add 0.42 mm2. The figure of about 3.2 mm2 for the macros in the requirements is below their LEF size. The first estimate of 1.08 mm2 of cells gave a trial outline of 3030 x 1894 um. At RTL freeze the cells took 1.241 mm2 after scan substitution, so 56% needs 2.216 mm2 free of macros and rings. The core sits on the site grid about 5.5 um inside the die, and of the two nearest outlines 3116 x 1948 um, 6.07 mm2, comes nearer, at 55.85% (run record "RTL freeze and outline"). That is above the estimate of 5.3 mm2 in the requirements because of the macros' real size, their rings and the larger cell area.
 
-The rows set a minimum. Four 512x32 macros with three gaps of 58 um and the outer keep-outs need about 2950 um of width, which is 5.44 mm2 at 1.6:1. The 56% outline comes out smaller than that below about 0.92 mm2 of cells, which includes P = 1 and 2. The macro arrangement then changes at RTL freeze, and the utilization rule stays.
+The arrangement sets a minimum. The rows need four 512x32 macros, three gaps of at least 60 um and two end strips of 45 um, about 3002 um of width. The height needs both rows with their 35 um edge strips, the two stacked 1024x8 macros with a 40 um gap between them, about 30 um to the south row and a corridor of at least 60 um, about 1926 um. The outline at 56% clears both. At P = 1 or 2 it would not, and the arrangement would then change, with the utilization rule kept.
 
-Between the two rows, the corridor, the middle and the channel along the south row leave about 1.65 mm2 free for cells on the first outline once the RE buffer, the extrinsic banks and all keep-outs are taken off. If they held 96% of 1.08 mm2 of cells, their average density would be about 63%, close to the 65% limit. The first placements show that this estimate was too low. The timing-driven global placement adds 18 to 22% of cell area in buffers and sizing before the densities are taken, and the edge strips hold the read registers of both rows beside the macro pins. On outlines at 55% to 56% utilization the middle (about 70%) and both edge strips (76% to 84%) stayed above 65%, and the other bands near it. The limit of 65% is therefore not met yet, and its resolution is open.
+On this outline the middle band holds almost all of the logic. The placement packs connected logic closer than the uniform density to shorten the wires, and at global placement the middle band reads 68% against the 65% limit, while the other bands read 8% to 46%. The limit is not met and stays open.

@@ -32,8 +32,8 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 # Floorplan: the 1.6:1 outline of 56% utilization at RTL freeze, with the
 # core on the site grid, scan flops, macros with 15 um keep-outs, taps and
 # the grid
-export DIE_AREA             = 0 0 3112 1945
-export CORE_AREA            = 5.52 5.44 3106.38 1939.36
+export DIE_AREA             = 0 0 3116 1948
+export CORE_AREA            = 5.52 5.44 3110.06 1942.08
 export POST_FLOORPLAN_TCL   = $(NRX_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(NRX_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO     = 15 15
