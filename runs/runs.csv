@@ -19,3 +19,5 @@ route-1,detailed route (stopped),4,3030 x 1894,84364,-4.400,-660,-0.097,410000,8
 place-8,placement,4,3116 x 1948,84788,0.164,0.0,0.061,,,1.462,floorplan_2.rst
 place-9,placement,4,3112 x 1945,84788,0.169,0.0,0.050,,,1.463,rtl_freeze.rst
 route-3,detailed route (stopped),4,3112 x 1945,84788,-2.569,,0.038,129160,456889,1.626,route_3.rst
+place-10,placement,4,3116 x 1948,86128,-2.421,-4.2,0.056,,,1.473,route_4.rst
+route-4,detailed route (stopped),4,3116 x 1948,86128,-1.640,-500.1,-0.001,109962,465918,1.637,route_4.rst
