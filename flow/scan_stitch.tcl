@@ -148,11 +148,28 @@ proc cut_chains {insts count band} {
     incr done [llength $strand]
   }
   lappend chains $chain
-  return [lmap chain $chains { concat {*}[strands $chain $band] }]
+  return [lmap chain $chains { concat {*}[fit_last [strands $chain $band]] }]
+}
+
+# The last Q of a chain also drives the scan_out buffer. A flop that drives
+# an output port or an SRAM pin, whose net is kept from repair, can take no
+# such load, so the last strand that ends on another flop moves to the end.
+proc fit_end {inst} {
+  set net [[$inst findITerm Q] getNet]
+  expr {[$net getBTerms] eq "" && ![$net isDoNotTouch]}
+}
+proc fit_last {strands} {
+  for {set index [expr {[llength $strands] - 1}]} {$index >= 0} {incr index -1} {
+    if {[fit_end [lindex $strands $index end]]} {
+      set strand [lindex $strands $index]
+      return [concat [lreplace $strands $index $index] [list $strand]]
+    }
+  }
+  utl::error FLW 925 "every strand of a chain ends on a flop that drives an output port or an SRAM pin"
 }
 
 set chains [cut_chains [dict get $flops core_clk] $core_chains $band]
-lappend chains [concat {*}[strands [dict get $flops ring_clk] $band]]
+lappend chains [concat {*}[fit_last [strands [dict get $flops ring_clk] $band]]]
 
 # Moves a pin to another net. Nets beside the SRAM pins are kept from
 # repair, so their mark is lifted for the change.
