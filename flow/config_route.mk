@@ -6,10 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock trees
 # Skew is bounded so that the port registers of each interface stay within
 # the clocks check's window of the mean arrival (design review DR10). The
-# sink slew aim leaves room under 0.40 ns at ss and 150 ps at typical. The
+# sink slew aim leaves room under 0.40 ns at ss and 150 ps at typical; an
+# aim of 0.25 ns gave up to 191 ps at typical on the routed layout. The
 # trunk rule goes on in the hook, so the tree builds none of its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-	-max_skew 0.20 -max_slew 0.25
+	-max_skew 0.20 -max_slew 0.20
 export PRE_CTS_TCL            = $(NRX_ROOT)/flow/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(NRX_ROOT)/flow/cts.tcl
