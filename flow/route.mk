@@ -65,6 +65,16 @@ $(ROUTE_GDS): $(ROUTE_DEF)
 trunks: $(ROUTE_DEF)
 	$(PYTHON) scripts/check_clock_trunks.py --def $(ROUTE_DEF) --report $(ROUTE_BUILD)/clock_trunks.txt
 
+# Wire demand of the design after the clock tree against the tracks of met1
+# to met4, and a picture of the global router's congestion with the macros
+.PHONY: wire-demand
+wire-demand: $(ROUTE_RESULTS)/5_1_grt.odb
+	NRX_ODB=$(ROUTE_RESULTS)/4_cts.odb NRX_CELLS=$(ROUTE_BUILD)/cells.txt NRX_NETS=$(ROUTE_BUILD)/nets.txt \
+		$(PNR_SHELL) flow/wire_demand.tcl > $(ROUTE_BUILD)/wire_demand.log
+	$(PYTHON) scripts/wire_demand.py $(ROUTE_BUILD)/cells.txt $(ROUTE_BUILD)/nets.txt | tee $(ROUTE_BUILD)/wire_demand.txt
+	$(PYTHON) scripts/congestion_map.py $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
+		$(ORFS_LOGS)/2_2_floorplan_macro.log doc/images/nrx_congestion.png
+
 # The whole sign-off on the routed design, and the timing and electrical
 # checks alone between layouts
 signoff-run: $(ROUTE_DEF) $(ROUTE_GDS)
