@@ -13,7 +13,7 @@ foreach pair [sram_pin_registers $block] {
   if {![regexp {^dout} [[$pin getMTerm] getName]]} { [$pin getNet] setDoNotTouch 0 }
   incr locked
 }
-foreach pair [uplink_registers $block] {
+foreach pair [concat [uplink_registers $block] [reset_sync_registers $block]] {
   [lindex $pair 1] setPlacementStatus LOCKED
   incr locked
 }

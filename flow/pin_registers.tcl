@@ -3,7 +3,9 @@
 # just outside the keep-out ring, on the side of the macro edge that holds
 # its pin. The uplink bus's first stage goes to the west edge and its second
 # to the east edge, each at the height of its port, so that the 3 mm between
-# them is the one path with a whole period.
+# them is the one path with a whole period. The reset synchronizers go
+# beside their ports, which the scan chains had pulled 800 um away, outside
+# the port budget.
 
 source [file join [file dirname [info script]] placed_registers.tcl]
 set block [ord::get_db_block]
@@ -40,3 +42,12 @@ foreach pair [uplink_registers $block] {
   incr moved
 }
 utl::info FLW 934 "$moved uplink stage registers fixed at their edges"
+
+set moved 0
+foreach pair [reset_sync_registers $block] {
+  lassign $pair port register
+  lassign [$port getFirstPinLocation] found x y
+  placed_registers::fix $register $x $y below [$core yMax] $window
+  incr moved
+}
+utl::info FLW 937 "$moved reset synchronizer stages fixed beside their ports"

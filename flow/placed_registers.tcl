@@ -59,6 +59,21 @@ proc uplink_registers {block} {
   return $pairs
 }
 
+# Pairs of a reset port and the two stages of its synchronizer
+proc reset_sync_registers {block} {
+  set pairs {}
+  foreach {port unit} {core_rst_n u_core_reset ring_rst_n u_ring_reset} {
+    foreach stage {stage1 stage2} {
+      set inst [$block findInst "$unit.${stage}\$_DFF_PN0_"]
+      if {$inst eq "NULL"} {
+        utl::error FLW 936 "no reset synchronizer stage $unit.$stage"
+      }
+      lappend pairs [list [$block findBTerm $port] $inst]
+    }
+  }
+  return $pairs
+}
+
 # Legal places for registers put by script before global placement. Rows
 # are taken with the fixed cells already in them (taps), and each register
 # takes the free site nearest to its target within a window, on the given
