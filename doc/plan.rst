@@ -483,7 +483,7 @@ Every clock net from the root down to the leaf buffers is routed on met3 and met
 Floorplan and clocking
 ----------------------
 
-The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline was scaled so that this is 56%, which gives 3116 x 1948 um (section Sizes and margins). Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin and the two uplink stages are fixed on legal sites beside their pins before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
+The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline was scaled so that this is 56%, which gives 3116 x 1948 um (section Sizes and margins). Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin, the two uplink stages and the two stages of each reset synchronizer are fixed on legal sites beside their pins or ports before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
 
 Almost all of the logic sits in one band between two rows of soft banks. The macros that do not fit in the rows stand where nothing has to cross them.
 
@@ -510,6 +510,8 @@ The first floorplan had the RE buffer and the extrinsic banks in one band across
      - ``ul_out_data``, ``ul_out_valid``
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay of the clock tree cancels. The port registers of each interface must then sit within the sign-off window of that mean, which is 3% of the period or 500 ps in a design with macros.
+
+The core reset reaches 1,845 asynchronous reset and set pins from the synchronizer beside ``core_rst_n``. The layout builds its buffer tree before the first repair, with clusters of up to 24 pins within 150 um under one buffer each and then groups of eight, and keeps those buffers from repair. Left to repair, the net was buffered as one chain of repeaters along its Steiner tree, up to 36 cells deep, and recovery at the far SRAM select registers missed by over a nanosecond.
 
 The core_clk root is at the north edge. Its trunk runs south through the middle gap of the north row on met4, east and west on met3, and south on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
 
