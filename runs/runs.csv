@@ -21,3 +21,8 @@ place-9,placement,4,3112 x 1945,84788,0.169,0.0,0.050,,,1.463,rtl_freeze.rst
 route-3,detailed route (stopped),4,3112 x 1945,84788,-2.569,,0.038,129160,456889,1.626,route_3.rst
 place-10,placement,4,3116 x 1948,86128,-2.421,-4.2,0.056,,,1.473,route_4.rst
 route-4,detailed route (stopped),4,3116 x 1948,86128,-1.640,-500.1,-0.001,109962,465918,1.637,route_4.rst
+grt-e1,detailed route (stopped),4,3116 x 1948,86128,-3.02,,-0.39,109807,199394,1.530,route_5.rst
+grt-e2,global route,4,3116 x 1948,86128,-2.04,,-0.11,109807,,1.604,route_5.rst
+place-p1,global placement,4,3116 x 1948,86128,,,,,,,route_5.rst
+grt-y1,detailed route (stopped),4,3116 x 1948,86128,,,,249955,533585,,route_5.rst
+route-5,detailed route (stopped),4,3116 x 1948,86128,-0.941,-205.9,0.090,111517,462058,1.637,route_5.rst
