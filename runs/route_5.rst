@@ -161,12 +161,22 @@ Results
      - fails on the chain end
      - passes
 
-The route-5 sign-off reads ``SIGNOFF FAIL nrx (not signed off)``: slack fails
-on recovery and setup, clocks on port skew and clock slew, and routing,
-antenna, DRC, LVS and electrical stay open on the unfinished route, each
-under its row in ``signoff/pending``. Bench, mutants (28 of 30, 16 of 20),
-coverage, equivalence, crossings, the grid, static drop, power and the
-gate-level simulations pass.
+The recorded sign-off of route-5, run with ``--record`` from the project's
+folder once ``signoff/pending`` held route-5's figures, reads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nrx (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
+     electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack is open on setup and recovery, clocks on port skew and clock slew at
+tt, and routing, antenna, DRC, LVS and electrical on the unfinished route,
+each under its row in ``signoff/pending``. Lock, bench, mutants (28 of 30,
+16 of 20), coverage, equivalence, crossings, the grid, static drop, power
+and the gate-level simulations pass. The run of ``make signoff`` before it,
+in a clean clone outside the project's folder, gave the same figures, but
+failed on the four hold rows that no longer failed and on the record, and
+could not compare the lock there.
 
 Beside it: the route check passes with its pending rows (-1.206 ns setup on
 the flow's extraction, 462,058 router violations); the scan shift, the
