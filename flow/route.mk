@@ -75,6 +75,21 @@ wire-demand: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(PYTHON) scripts/congestion_map.py $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
 		$(ORFS_LOGS)/2_2_floorplan_macro.log doc/images/nrx_congestion.png
 
+# Cell area that each step adds from global placement to global routing, by
+# the cause that its cells' names give
+GROWTH_STAGES := $(ORFS_RESULTS)/3_3_place_gp $(ORFS_RESULTS)/3_4_place_resized \
+	$(ORFS_RESULTS)/3_6_place_repair_timing $(ROUTE_RESULTS)/4_1_cts $(ROUTE_RESULTS)/5_1_grt
+
+.PHONY: cell-growth
+cell-growth: $(ROUTE_RESULTS)/5_1_grt.odb
+	mkdir -p $(ROUTE_BUILD)/growth
+	for stage in $(GROWTH_STAGES); do \
+		NRX_ODB=$$stage.odb NRX_CELLS=$(ROUTE_BUILD)/growth/$$(basename $$stage).txt \
+			$(PNR_SHELL) flow/cell_list.tcl > $(ROUTE_BUILD)/growth/$$(basename $$stage).log || exit 1; \
+	done
+	$(PYTHON) scripts/cell_growth.py $(foreach stage,$(GROWTH_STAGES),$(notdir $(stage))=$(ROUTE_BUILD)/growth/$(notdir $(stage)).txt) \
+		| tee $(ROUTE_BUILD)/cell_growth.txt
+
 # The whole sign-off on the routed design, and the timing and electrical
 # checks alone between layouts
 signoff-run: $(ROUTE_DEF) $(ROUTE_GDS)
