@@ -37,7 +37,7 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl flow/paddi
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/antenna.tcl
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl
 	$(ROUTE_ORFS) do-5_1_grt
 
 route: $(ROUTE_RESULTS)/5_route.odb

@@ -1,0 +1,25 @@
+# Global routing of nrx: tie cell padding, then the share of each layer
+# that detailed routing cannot use.
+#
+# The placement keeps the flat 0.2 of flow/fastroute.tcl, because the placer
+# reads the adjustments too and inflates its cells by them. Here each layer
+# gets what the cells take from it on top of the flow's 20% for detours and
+# via keep-outs, at the middle band's local density of about 85%:
+#   met1  the rails (seen by the router as obstructions) leave six tracks a
+#         row; the flops' met1 obstructions block 19% of them over the
+#         cells (area-weighted over route-5's cell mix, from the kit's LEF),
+#         and about 0.8 pins per um of row each land an mcon pad that blocks
+#         about 0.9 um of track, another 12%; 0.85 x 31% = 26%, and with the
+#         20% that gives 1 - 0.74 x 0.8 = 0.41
+#   met2  each pin's access takes about 0.6 um of one vertical track in a
+#         2.72 um row, 8% of the track length (0.8 pins/um x 0.46 um pitch),
+#         7% at 85%, giving 1 - 0.93 x 0.8 = 0.26
+#   met3, met4  no cell shapes; the grid's met4 stripes are obstructions
+#         that the router sees, so the flow's 0.2 stays
+
+source [file join [file dirname [info script]] padding.tcl]
+
+set_global_routing_layer_adjustment met1 0.41
+set_global_routing_layer_adjustment met2 0.26
+set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met4 0.20
