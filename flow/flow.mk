@@ -98,8 +98,12 @@ ir-estimate:
 	NRX_BUILD=$(FLOW_BUILD) NRX_ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb \
 		$(PNR_SHELL) -threads $(FLOW_THREADS) flow/ir_estimate.tcl > $(FLOW_BUILD)/ir_estimate.log
 
-# Picture of the placed design for the README
+# Picture of the placed design for the README, cells coloured by unit and
+# macros named; KLayout's Python draws it
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+PICTURE_LEFS   := --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach lef,$(wildcard $(FLOW_BUILD)/lef/*.lef),--lef $(lef))
+
 .PHONY: picture
 picture: $(PLACED_DEF)
-	NRX_DEF=$(PLACED_DEF) NRX_PNG=doc/images/nrx_placed.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(PLACED_DEF) $(PICTURE_LEFS) --png doc/images/nrx_placed.png

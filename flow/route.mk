@@ -75,6 +75,12 @@ wire-demand: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(PYTHON) scripts/congestion_map.py $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
 		$(ORFS_LOGS)/2_2_floorplan_macro.log doc/images/nrx_congestion.png
 
+# Picture of the routed design for the README
+.PHONY: picture-routed
+picture-routed: $(ROUTE_DEF)
+	NRX_DEF=$(ROUTE_DEF) NRX_PNG=doc/images/nrx_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(ROUTE_BUILD)/picture.log 2>&1
+
 # Cell area that each step adds from global placement to global routing, by
 # the cause that its cells' names give
 GROWTH_STAGES := $(ORFS_RESULTS)/3_3_place_gp $(ORFS_RESULTS)/3_4_place_resized \
