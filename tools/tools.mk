@@ -78,3 +78,10 @@ eqcheck-route: finish
 	sed -e 's|@KIT@|$(PDK_ROOT)/sky130A/libs.ref|g' -e 's|@SRAM@|$(abspath $(SRAM_LIB_DIR))|g' \
 		tools/eqcheck_route.yaml > $(ROUTE_EQ_DIR)/job.yaml
 	cd "$$(realpath $(ROUTE_EQ_DIR))" && $(EQCHECK) --config job.yaml
+
+# Options of the layout tool's own for the hand-off views (flow/handoff.mk):
+# the abstract keeps the real shapes within 5 um of the die edge, where the
+# pins are, and closes each layer inside that band; the extraction goes on
+# over the shorts of an unfinished route instead of refusing the layout
+PNR_ABSTRACT_ARGS := -edge_detail 5
+PNR_EXTRACT_ARGS  := -allow_connection_faults
