@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 # Reference model self-tests and the error-rate study
 model:
