@@ -112,3 +112,8 @@ check-views-bad: $(HANDOFF_VIEWS)
 	grep -q "^FAIL  netlist nrx.v: re_valid_renamed is in the LEF but not in the netlist" $(HANDOFF_WORK)/check_views_bad.txt
 	grep -q "^FAIL  GDS nrx.gds: re_valid_renamed is in the LEF but not in the GDS labels" $(HANDOFF_WORK)/check_views_bad.txt
 	grep "^FAIL" $(HANDOFF_WORK)/check_views_bad.txt
+
+# Pin and budget tables of the integration notes, from the views
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/integration_tables.py --views $(HANDOFF_DIR)

@@ -1,0 +1,314 @@
+Denovo-NRX integration notes
+============================
+
+Denovo-NRX is the NB-IoT downlink shared-channel receiver of the modem chip. The modem top takes it as one hard block, ``nrx``, of 3116 x 1948 um on sky130hd. It runs on two clocks, ``core_clk`` at 104 MHz for the receiver and ``ring_clk`` at 25 MHz for its node on the register ring, and it contains 13 SRAM macros and about 86,000 standard cells. It also carries the uplink transmitter's 128-bit sample bus from the west edge to the east edge through two register stages.
+
+The views described here come from the routed layout of route-5 (commit a58611d). That layout does not route cleanly and the block is not signed off, so every figure below is a figure of route-5. The section What is open lists what the top must not rely on yet. The ports' behaviour is specified in the Denovo-NRX interface document, and this note covers what the top needs to place, power, clock and time the block.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 3116 x 1948 um with its origin at the lower left corner. Signal pins sit on the die edge, on met2 along the north and south edges and on met3 along the west and east edges, each pin 0.14 um wide and 0.49 um deep on met2, or 0.30 um wide and 0.8 um deep on met3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 10 46
+
+   * - Interface
+     - Side
+     - Layer
+     - Pins
+     - Span along the edge, um from the west or south corner
+   * - Register ring, ``ring_clk``, ``ring_rst_n``
+     - north
+     - met2
+     - 20
+     - 1338.4 to 1348.0
+   * - RE stream, ``core_clk``, ``core_rst_n``
+     - north
+     - met2
+     - 45
+     - 1478.2 to 1563.3
+   * - Decoded blocks and HARQ status
+     - south
+     - met2
+     - 49
+     - 1408.3 to 1430.4
+   * - Scan and test
+     - south
+     - met2
+     - 34
+     - 600.1 to 2516.0
+   * - Uplink bus in
+     - west
+     - met3
+     - 129
+     - 1482.7 to 1569.8
+   * - Uplink bus out
+     - east
+     - met3
+     - 129
+     - 1482.7 to 1569.8
+
+The pin placer orders the pins freely within each span, so the order changes when the layout is rebuilt. The table of every pin is therefore generated from the hand-off LEF by ``scripts/integration_tables.py`` (``make integration-tables``) and included at the end of this note.
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, both at 1.8 V nominal. Each is brought out as 71 horizontal met5 straps of 1.6 um, at a pitch of 27.2 um, that run from x = 5.52 um to the east end of the core (3110.06 um for VDD, 3110.14 um for VSS). The lowest VSS strap lies at y = 18.24 um and the lowest VDD strap 3.2 um above it, so the straps come in VSS and VDD pairs. These straps are the block's supply pins in the LEF. Below them the grid has met4 straps every 25.76 um and met1 rails along the rows, and the SRAMs' met4 supply bars join the met5 straps directly.
+
+The top joins the grid on met5, either by running its own straps over ours at the same positions and widths or by meeting our straps at the west and east ends of the core. Every strap should be joined, because the block's drop below was computed with all of them fed.
+
+The power of the sustained workload, the bench's workload run on the routed netlist with the extracted wires, is given by group below. It was measured by sign-off's power check, ``signoff run signoff/nrx.toml --only power,ir --out build/signoff/handoff_power -j 3``, at commit f4a80e3 on the route-5 database, in the func mode at tt_025C_1v80 over 2.49 ms of simulated time. The SRAMs have only a typical Liberty view, so the macro figure and the total are estimates. The macro figure holds the 3 mW for each 512x32 and 2 mW for each 1024x8 that the specification takes for an active macro (35 mW together), on top of the 67.5 mW that the SRAMs' Liberty gives for the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Power, mW
+     - Note
+   * - Clock network
+     - 29.0
+     -
+   * - Registers
+     - 54.5
+     -
+   * - Combinational logic
+     - 17.5
+     -
+   * - SRAM macros
+     - 102.5
+     - estimate, typical view and the specification's allowance
+   * - Total
+     - 203.6
+     - estimate; 132.1 internal, 36.3 switching, 0.2 leakage
+
+At 1.80 V that is a mean current of 113 mA on each rail, or about 1.6 mA for each strap. Glitches are not counted, because the activity comes from a run without cell delays.
+
+The static drop in the same run was 0.778 mV on VSS (0.043%) and 0.744 mV on VDD (0.041%), both worst at the process-1 bank-0 SRAM in the south-west corner. The check feeds each net over the whole length of its met5 straps, so the figure leaves out the drop along the straps themselves. The specification allows 3% per rail for the chip, and since the drops of the levels add, the share is split between them. The block takes 0.5% of it, which leaves 2.5% for the top's grid down to our straps, including the drop along each strap from the points where the top feeds it. The block's own figure is about a tenth of its share. It is an estimate, because it rests on the SRAMs' typical view.
+
+Clocks
+------
+
+``core_clk`` enters on the north edge at x = 1493.4 um and ``ring_clk`` at x = 1338.4 um, both on met2. The core_clk tree runs from there down the middle gap of the north macro row and out along the corridor below it. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip.
+
+The insertion delays below are taken from each clock pin with a sharp edge at the pin, midway between the early and the late arrival of each sink, and they include the long-life derates. They were written by ``flow/clock_report.tcl`` in ``make handoff`` (commit b3222a4) from the route-5 database, with the layout tool's own timer and extraction. Sign-off's timer reads the mean of the core_clk registers at ss as 4.40 ns with its own extraction and the port drivers of the constraints, where this report reads 4.50 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14 20
+
+   * - Clock
+     - Corner
+     - Mean over registers, ns
+     - Earliest register, ns
+     - Latest register, ns
+     - Skew over registers, ns
+     - SRAM clock pins, mean and range, ns
+   * - core_clk
+     - ss
+     - 4.501
+     - 3.722
+     - 5.438
+     - 1.716
+     - 4.391, 3.687 to 5.534
+   * - core_clk
+     - tt
+     - 2.385
+     - 1.993
+     - 2.828
+     - 0.834
+     - 2.327, 1.967 to 2.872
+   * - core_clk
+     - ff
+     - 1.534
+     - 1.298
+     - 1.774
+     - 0.476
+     - 1.484, 1.282 to 1.793
+   * - ring_clk
+     - ss
+     - 0.750
+     - 0.729
+     - 0.762
+     - 0.033
+     -
+   * - ring_clk
+     - tt
+     - 0.428
+     - 0.412
+     - 0.435
+     - 0.022
+     -
+   * - ring_clk
+     - ff
+     - 0.296
+     - 0.282
+     - 0.300
+     - 0.018
+     -
+
+core_clk reaches 26,145 registers, 26 SRAM clock pins and 6 clock gates, whose clock pins sit 2.9 ns after the core_clk pin at ss. ring_clk reaches 362 registers. The skew of core_clk is large because the tree spans the whole die. It matters to the top only at the ports, since each port's budget counts from the mean arrival of the block's registers (4.50 ns at ss for core_clk). The top must therefore clock its own registers on each core_clk interface of nrx at that mean, that is, balance its tree to the block's core_clk pin plus the mean insertion delay of the corner. The ring interface is balanced the same way against the ring_clk mean.
+
+ring_clk is asynchronous to core_clk. Every path between them inside the block crosses through a synchronizer or a held handshake and is bounded by the constraints, so the top must declare the two clocks asynchronous and must not balance one against the other. The Liberty models give each clock's range of insertion delay as its clock tree path arcs.
+
+Resets
+------
+
+Each clock has its own active-low reset. It is asserted asynchronously and released through a two-stage synchronizer placed beside its pin, and ``test_mode`` bypasses both synchronizers. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Reset
+     - Minimum length
+     - Own domain
+     - Other domain
+   * - ``core_rst_n``
+     - 200 ns (5 ring_clk, 21 core_clk periods)
+     - RE buffer emptied, running attempt abandoned without status, output transfer ended without ``tlast``, both HARQ processes idle until their next ``new_block``. ``re_ready``, ``m_axis_tvalid``, ``harq_valid`` and ``harq_busy`` are low during reset.
+     - The ring node keeps its registers and sends all three configuration sets again. The core processes no subframe until they have arrived.
+   * - ``ring_rst_n``
+     - 200 ns (5 ring_clk, 21 core_clk periods)
+     - All ring registers return to their reset values, and ring bytes are dropped during reset.
+     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before it or does not happen.
+
+After ``core_rst_n`` rises, the first RE can be taken at the fourth rising edge of core_clk. After ``ring_rst_n`` rises, the ring node takes its first byte at the third rising edge of ring_clk, and that byte must be byte 0 of a frame. The uplink stages have no reset, so neither reset disturbs the uplink bus. The length of 200 ns covers the three-stage path by which the ring sees a core reset, with a period to spare, and the Denovo-NRX plan derives it.
+
+Port budgets
+------------
+
+The specification splits each functional path that crosses the boundary into a share outside the block, its budget, and the rest inside. The budgets count from the mean clock arrival at the block's registers, as the section Clocks describes. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Outside the block, func
+     - Outside the block, shift
+   * - ``re_*`` (RE stream)
+     - core_clk
+     - 3.8 ns
+     - 10 ns
+   * - ``m_axis_*``, ``harq_*``
+     - core_clk
+     - 4.8 ns
+     - 10 ns
+   * - ``ul_in_*``, ``ul_out_*``
+     - core_clk
+     - 4.3 ns
+     - 10 ns
+   * - ``ring_rx_*``, ``ring_tx_*``
+     - ring_clk
+     - 16 ns
+     - 10 ns
+   * - Resets, ``scan_*``, ``test_mode``
+     - own clock
+     - 4.8 ns
+     - 10 ns
+
+The Liberty models do not hold these budgets. They describe the block from its pins, with the clock pin as the reference. An input has a setup and a hold time against the rising edge at core_clk or ring_clk, and an output has a clock-to-output delay from that edge. Both include the block's insertion delay, so the top times the block together with its own paths and its own tree. The long-life derates are in the models. The tool that writes them leaves the derates off the clock-to-output and clock tree arcs, so ``scripts/derate_model.py`` adds to each of those arcs the difference between the derated and the plain arrival at the 20 fF load. Away from that load the added amount is slightly too small.
+
+The table below sets the models of route-5 against the budgets. An input's setup margin is the period less the setup uncertainty, the mean arrival, the budget and the setup time at the pin. An output's margin is the period less the uncertainty, plus the mean arrival, less the budget and the clock-to-output delay at 20 fF. Hold margins assume an outside path of zero against the mean arrival at ff. A negative margin means that route-5 misses its own budget there. The figures come from the models of ``make handoff`` (commit b3222a4), which the layout tool's timer wrote with its own extraction.
+
+.. include:: integration_budgets.rst
+
+The decoded-block outputs miss by 0.38 ns at ss. That is the setup miss of route-5, whose detoured wires reach the south-edge output registers, and it stands in the sign-off's open items.
+
+Uplink pass-through
+-------------------
+
+The uplink transmitter's 128-bit sample bus and its valid enter on the west edge and leave on the east edge, both at y = 1482.7 to 1569.8 um on met3, level with the corridor between the north macro row and the extrinsic stacks. Inside, the bus passes through exactly two register stages on core_clk, the first near the west edge and the second near the east edge, about 2.9 mm apart. ``ul_out_valid`` and ``ul_out_data`` repeat ``ul_in_valid`` and ``ul_in_data`` two core_clk cycles later, so a sample takes three cycles from the top's sending register to its receiving register, which is the most the specification allows. The stages have no reset and are unknown until two cycles after the inputs are first driven.
+
+The top's sending and receiving registers must be clocked at the block's core_clk mean like every other interface. In route-5 three second-stage registers at the east edge are clocked up to 1.06 ns after that mean at ss, against the 0.5 ns that sign-off allows (What is open).
+
+Scan
+----
+
+Scan is full scan with 16 chains. Each runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts on one clock only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Registers on each chain (route-5)
+   * - 0 to 14
+     - core_clk
+     - 1741 to 1744
+   * - 15
+     - ring_clk
+     - 362
+
+In shift both ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every port has a 10 ns budget. ``test_mode`` also bypasses the reset synchronizers and opens every clock gate, and both resets must stay high while the chains shift. In the func mode both are 0, which the models assume, so they carry no arcs on ``scan_en`` and ``test_mode``. The shift constraints are in ``nrx_shift.sdc``. The chain lengths were measured by the project's scan shift simulation of the route-5 netlist.
+
+Keep-outs and layers
+--------------------
+
+The top must place no cell and route no wire over the block on li1 or met1 to met4, which the LEF closes over the whole core. Within 5 um of the edge the LEF keeps the block's real shapes instead, so that the pins can be reached and the top can see what lies beside them. On met5 the block uses only its supply straps, and the LEF leaves the rest of met5 open so that the top's straps can run over ours. The top may use met5 over the block only for such straps, at the positions and widths of ours. Signals of the top must not cross the block on any layer. The block's own cells start 5.5 um inside the outline, so the top can place its cells up to the outline.
+
+Views
+-----
+
+``make handoff`` builds every view of the routed block into ``build/handoff`` and then runs the project's view check, which holds the pins of the LEF, the models, both netlists, the parasitics, the constraints and the GDS labels to each other and the GDS outline to the LEF. From a clean checkout it builds the layout first. On the route-5 database the views took 1 minute 29 seconds with ``make -j 3 HANDOFF_THREADS=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``nrx.gds``
+     - Layout merged with the kit's cells and the SRAMs, with the pin shapes also on the drawing layers
+   * - ``nrx.lef``
+     - Abstract: size, pins, antenna data on every signal pin, obstructions as in Keep-outs and layers
+   * - ``nrx_ss_100C_1v60.lib``, ``nrx_tt_025C_1v80.lib``, ``nrx_ff_n40C_1v95.lib``
+     - Timing models with the long-life derates, func mode, each written in a session of its own from constraints without port drivers
+   * - ``nrx.v``, ``nrx_pg.v``
+     - Routed netlist without and with supply pins (the second keeps the fill and tap cells for LVS)
+   * - ``nrx_ss_100C_1v60.spef``, ``nrx_tt_025C_1v80.spef``, ``nrx_ff_n40C_1v95.spef``
+     - Parasitics with the kit's maximum, nominal and minimum RC rules
+   * - ``nrx_func.sdc``, ``nrx_shift.sdc``
+     - Constraints of each mode at the block's ports, with plain budgets against each clock
+   * - ``clock_trunks.txt``
+     - Layers and widths of every clock trunk net
+   * - ``clocks.txt``
+     - Insertion delay and skew of both clocks at each corner
+
+What is open
+------------
+
+The block is not signed off. Each open item below stands in ``signoff/pending`` with the figure of route-5 (commit a58611d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure
+   * - Setup at ss, func
+     - -0.941 ns on 833 ends, among them the decoded-block outputs
+   * - Recovery at ss
+     - -0.031 ns at one end
+   * - Port register clocking (clocks check)
+     - 1.058 ns after the mean at ss, against 0.5 ns, at three uplink second stages
+   * - Transition and capacitance
+     - 156 pins over 0.75 ns at ss, up to 3.30 ns
+   * - Clock slew at tt
+     - 155.7 ps on 39 pins, against 150 ps
+   * - Clock trunks
+     - 8.9 mm of 125.7 mm of trunk wire off met3 and met4 at double width
+   * - Routing, antennas, LVS, DRC
+     - 39,884 routing markers, 2,182 antenna nets, 531 shorts, 105,270 DRC markers
+
+The views of a layout with shorts are of limited use. The parasitics were extracted over the shorts, and the GDS will not pass DRC or LVS. Every figure through the SRAMs rests on their typical view and is an estimate, and so are the power and the drop. The views will be built again with ``make handoff`` once the layout is rebuilt.
+
+Pins
+----
+
+.. include:: integration_pins.rst
