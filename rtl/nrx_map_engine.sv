@@ -1,11 +1,13 @@
 // One max-log-MAP engine of the turbo decoder. It takes one trellis step a
 // cycle of its segment, with the windows of each half-iteration arriving back
-// to front, so the acquisition runs on the incoming values while a delay line
-// replays each window forward to the alpha recursion one period later and
-// backward to the beta recursion two periods later. Alpha of every even step
-// is kept relative to state 0 in a store whose address direction alternates
-// by period, the odd steps are recomputed from it, and the extrinsic sums run
-// in a pipeline outside the recursions.
+// to front, so the acquisition runs on the incoming values while two register
+// chains, each reversing its shift direction every period, replay a window
+// forward to the alpha recursion one period later and backward to the beta
+// recursion two periods later. Alpha of every even step is kept relative to
+// state 0 in a third such chain that steps once per step pair, the odd steps
+// are recomputed from it, and the extrinsic sums run in a pipeline outside the
+// recursions. Chains in place of a tapped delay line and an addressed store
+// keep every wire of the window storage between neighbouring registers.
 module nrx_map_engine (
   input  logic              clk,
   input  logic              rst_n,
@@ -216,6 +218,19 @@ module nrx_map_engine (
     end
   end
 
+  // Shift direction of the window chains, turned at the end of every
+  // period. A start leaves it alone, so that a run cut short by a new start
+  // still drains its last steps from the chains in the right order.
+  logic chain_down;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_down <= 1'b0;
+    end else if (running && (slot == 5'd31)) begin
+      chain_down <= !chain_down;
+    end
+  end
+
   // Slot flags, found a cycle ahead of the branch registers. The acquisition
   // works on window p in period p, the alpha recursion on window p-1 and the
   // beta recursion on window p-2.
@@ -232,7 +247,6 @@ module nrx_map_engine (
   logic       acquire_valid;
   logic       acquire_end;
   logic       acquire_seed;
-  logic [4:0] tap_slot;
   logic [2:0] alpha_load_d;
   logic [2:0] alpha_valid_d;
   logic [2:0] alpha_last_d;
@@ -240,8 +254,8 @@ module nrx_map_engine (
   logic [2:0] beta_load_d;
   logic [2:0] beta_edge_d;
   logic [2:0] beta_capture_d;
-  logic [3:0] store_address_d [3];
   logic [2:0] slot_odd_d;
+  logic [2:0] chain_down_d;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,12 +286,9 @@ module nrx_map_engine (
   end
 
   always_ff @(posedge engine_clk) begin
-    tap_slot           <= slot;
-    beta_edge_d        <= {beta_edge_d[1:0], period == windows_q};
-    slot_odd_d         <= {slot_odd_d[1:0], slot[0]};
-    store_address_d[0] <= period[0] ? ~slot[4:1] : slot[4:1];
-    store_address_d[1] <= store_address_d[0];
-    store_address_d[2] <= store_address_d[1];
+    beta_edge_d  <= {beta_edge_d[1:0], period == windows_q};
+    slot_odd_d   <= {slot_odd_d[1:0], slot[0]};
+    chain_down_d <= {chain_down_d[1:0], chain_down};
   end
 
   // Input registers and the acquisition's branch values
@@ -293,30 +304,57 @@ module nrx_map_engine (
     acquire_branch <= make_branch({systematic_q[7], systematic_q} + {apriori_q[7], apriori_q}, parity_q);
   end
 
-  // Delay line of gain and parity. Tap 2c at slot c gives the previous
-  // window forward, tap 64 the window before it backward.
-  localparam int LINE = 65;
+  // Window chains of gain and parity. Each shifts up and down in turn,
+  // one period each way, so the window that enters at one end in a period
+  // leaves at the other end in reverse order in the next. The alpha chain
+  // takes the values as they arrive and gives the previous window forward,
+  // and the beta chain reverses that once more, a period later.
+  localparam int DEPTH = 32;
 
-  logic [16:0] line [LINE];
-
-  always_ff @(posedge engine_clk) begin
-    line[0] <= {acquire_branch.gain, acquire_branch.parity};
-    for (int stage = 1; stage < LINE; stage++) begin
-      line[stage] <= line[stage - 1];
-    end
-  end
-
+  logic [16:0] alpha_line [DEPTH];
+  logic [16:0] beta_line [DEPTH];
   logic [16:0] alpha_tap;
   logic [16:0] alpha_tap_q;
+  logic [16:0] beta_tap;
   branch_t     alpha_branch;
   branch_t     beta_branch;
 
-  assign alpha_tap = line[{1'b0, tap_slot, 1'b0}];
+  always_ff @(posedge engine_clk) begin
+    if (chain_down_d[0]) begin
+      alpha_line[DEPTH - 1] <= {acquire_branch.gain, acquire_branch.parity};
+      for (int stage = 0; stage < DEPTH - 1; stage++) begin
+        alpha_line[stage] <= alpha_line[stage + 1];
+      end
+    end else begin
+      alpha_line[0] <= {acquire_branch.gain, acquire_branch.parity};
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        alpha_line[stage] <= alpha_line[stage - 1];
+      end
+    end
+  end
+
+  assign alpha_tap = chain_down_d[0] ? alpha_line[0] : alpha_line[DEPTH - 1];
+
+  always_ff @(posedge engine_clk) begin
+    if (chain_down_d[1]) begin
+      beta_line[DEPTH - 1] <= alpha_tap_q;
+      for (int stage = 0; stage < DEPTH - 1; stage++) begin
+        beta_line[stage] <= beta_line[stage + 1];
+      end
+    end else begin
+      beta_line[0] <= alpha_tap_q;
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        beta_line[stage] <= beta_line[stage - 1];
+      end
+    end
+  end
+
+  assign beta_tap = chain_down_d[1] ? beta_line[0] : beta_line[DEPTH - 1];
 
   always_ff @(posedge engine_clk) begin
     alpha_tap_q  <= alpha_tap;
     alpha_branch <= make_branch(alpha_tap_q[16:8], alpha_tap_q[7:0]);
-    beta_branch  <= make_branch(line[LINE - 1][16:8], line[LINE - 1][7:0]);
+    beta_branch  <= make_branch(beta_tap[16:8], beta_tap[7:0]);
   end
 
   // Acquisition, started unknown at the end of each window. Over the last
@@ -341,13 +379,12 @@ module nrx_map_engine (
     end
   end
 
-  // Alpha recursion and its store. An even step's values wait a cycle and
-  // go in at the odd slot after it.
+  // Alpha recursion. An even step's values wait a cycle and go into the
+  // store at the odd slot after it.
   metrics_t           alpha;
   metrics_t           alpha_next;
   logic [6:0][11:0]   alpha_relative;
   logic [6:0][11:0]   alpha_even;
-  logic [6:0][11:0]   alpha_store [16];
   metrics_t           alpha_end_q [2];
 
   assign alpha_next = forward_step(alpha, alpha_branch);
@@ -365,9 +402,6 @@ module nrx_map_engine (
     if (alpha_valid_d[2] && !slot_odd_d[2]) begin
       alpha_even <= alpha_relative;
     end
-    if (alpha_valid_d[2] && slot_odd_d[2]) begin
-      alpha_store[store_address_d[2]] <= alpha_even;
-    end
     if (alpha_last_d[2]) begin
       alpha_end_q[half_q] <= alpha_next;
     end
@@ -375,15 +409,39 @@ module nrx_map_engine (
 
   assign alpha_end = alpha_end_q[half];
 
-  // Beta recursion. An entry is read at two slots of the previous window and
-  // overwritten by the alpha recursion at the edge that ends the second.
-  metrics_t         beta;
-  metrics_t         beta_next;
-  logic [6:0][11:0] alpha_read;
-  metrics_t         beta_start_q [2];
+  // Alpha store, a chain that steps at every odd slot, up and down in turn
+  // by period. The entry at its far end is read at both slots of
+  // a pair and leaves at the edge that ends the second, so the beta recursion
+  // always sees the mirrored pair of the previous window.
+  localparam int ENTRIES = 16;
 
-  assign beta_next  = backward_step(beta, beta_branch);
-  assign alpha_read = alpha_store[store_address_d[2]];
+  logic [6:0][11:0] alpha_store [ENTRIES];
+  logic [6:0][11:0] alpha_read;
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_odd_d[2]) begin
+      if (chain_down_d[2]) begin
+        alpha_store[ENTRIES - 1] <= alpha_even;
+        for (int entry = 0; entry < ENTRIES - 1; entry++) begin
+          alpha_store[entry] <= alpha_store[entry + 1];
+        end
+      end else begin
+        alpha_store[0] <= alpha_even;
+        for (int entry = 1; entry < ENTRIES; entry++) begin
+          alpha_store[entry] <= alpha_store[entry - 1];
+        end
+      end
+    end
+  end
+
+  assign alpha_read = chain_down_d[2] ? alpha_store[0] : alpha_store[ENTRIES - 1];
+
+  // Beta recursion
+  metrics_t beta;
+  metrics_t beta_next;
+  metrics_t beta_start_q [2];
+
+  assign beta_next = backward_step(beta, beta_branch);
 
   always_ff @(posedge engine_clk) begin
     if (beta_load_d[2]) begin
