@@ -322,9 +322,11 @@ The combiner handles this in a pipeline of four stages. A value presents its rea
 Decode schedule
 ---------------
 
-An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window (from the segment-end beta for the segment's last window), and gives the beta at the end of window p - 1. A delay line of 65 stages holds the branch values and replays window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. The alpha recursion writes the metrics of every even step, taken relative to state 0, into a store of 16 entries whose address direction alternates from period to period. The beta recursion reads the entry that the alpha recursion overwrites at the same edge, so it always sees the window before. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
+An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window (from the segment-end beta for the segment's last window), and gives the beta at the end of window p - 1. Two register chains of 32 stages hold the branch values (the sum of systematic and a-priori value, 9 bits, and the parity value, 8 bits) and replay window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. Each chain shifts up in one period and down in the next, so the values that enter at one end during a period leave at the other end in reverse order during the next. The first chain takes the values as they are read, back to front, and gives them out front to back. The second takes the output of the first and turns it round again, so it delivers each window back to front one period later. The alpha recursion puts the metrics of every even step, taken relative to state 0, into a third chain of 16 entries, which steps at the second slot of every pair of slots, also up and down in turn by period. The beta recursion reads the entry at the far end of that chain in both slots of a pair, and the entry leaves the chain at the edge that ends the second, so the beta recursion always sees the mirrored pair of the window before. The direction of all three chains turns at the end of every period, and a start does not reset it. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
 
-A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles. Step s of every window is read in slot 31 - s of its period, so a last window of L steps fills the last L slots and nothing is read in the first 32 - L. The delay line's taps then serve it as they serve a full window: the alpha recursion takes its steps in the first L slots of the next period, and the beta recursion in the last L slots of the period after.
+A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles. Step s of every window is read in slot 31 - s of its period, so a last window of L steps fills the last L slots and nothing is read in the first 32 - L. The chains shift in every slot, whether or not it carries a value, so they serve a short window as they serve a full one. The alpha recursion takes its steps in the first L slots of the next period, and the beta recursion in the last L slots of the period after.
+
+The chains take the place of a delay line of 65 stages read through a 32-way multiplexer and of a store of 16 entries with an address decoder and a 16-way read multiplexer. Their multiplexers gathered taps and entries from all over an engine into one place, and the run record "Route-5: wire demand, the reset tree and the chain ends" (section "Where the overflow comes from") found each engine carrying about 5 um of half-perimeter wire for every um2 of its cells, mostly in nets of 100 to 500 um, the span of one engine. That is more than met1 to met4 can carry in the middle band at its density. In a chain every register takes one of its two neighbours through a 2:1 selector, so its wires stay between neighbouring registers. The selectors cost cell area. Synthesis of commit 1a0b753 gives 90,632 cells against the 86,128 of the frozen RTL, about 0.05 mm2 more, and the wire that the chains save has not yet been measured on a placed design.
 
 All engines run in lockstep, at the same step t of their segments, so one index sequence serves them all. In the natural half engine j reads index t + jW, which lies in bank j at P = 4 (banks 2j and 2j + 1 in turn at P = 2, and all four in turn at P = 1), at the same offset as the other engines. In the interleaved half the index of engine j is ``Pi(t + jW)``. Because f2 is even and K a multiple of 8, that equals ``Pi(t) + f1*j*W`` modulo K, a whole number of quarters of K. All engines therefore read the same offset again, and the bank of engine j is the bank of ``Pi(t)`` moved by ``f1*j*4/P`` places modulo 4. Since f1 is odd, that is 2j places at P = 2, and at P = 4 it is j places when f1 is 1 modulo 4 and -j places when f1 is 3 modulo 4. For example, at K = 40 (f1 = 3, f2 = 10) and P = 2, Pi(1) = 13 lies in bank 1 at offset 3, and engine 1 reads Pi(21) = 33 in bank 3 at offset 3. This is the contention-free property of the QPP interleaver in explicit form. It holds for the reads and for the writes, which follow the reads by a fixed delay. Parity 2 is read at the natural index from the engine's own bank.
 
