@@ -48,14 +48,15 @@ export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL         = $(NRX_ROOT)/flow/fastroute.tcl
 
 # Placement: pins by interface, then before the main pass the SRAM and
-# uplink registers fixed at their places and the chains stitched, the reset
-# tree before the first repair, those registers locked after detailed
-# placement, and a second repair after the timing repair
+# uplink registers fixed at their places, the chains stitched by the main
+# pass's places and the reset tree built before the first repair, those
+# registers locked after detailed placement, and a second repair after the
+# timing repair
 export PRE_IO_PLACEMENT_TCL              = $(NRX_ROOT)/flow/pins.tcl
 export PLACE_PINS_ARGS                   = -min_distance 1 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL              = $(NRX_ROOT)/flow/global_place_start.tcl
 export PRE_DETAIL_PLACE_TCL              = $(NRX_ROOT)/flow/padding.tcl
-export PRE_RESIZE_TCL                    = $(NRX_ROOT)/flow/reset_tree.tcl
+export PRE_RESIZE_TCL                    = $(NRX_ROOT)/flow/resize_start.tcl
 export POST_DETAIL_PLACE_TCL             = $(NRX_ROOT)/flow/lock_registers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NRX_ROOT)/flow/repair_limits.tcl
 

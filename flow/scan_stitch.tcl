@@ -1,4 +1,4 @@
-# Scan chains stitched by location after the first global placement: chains
+# Scan chains stitched by location after the main global placement: chains
 # 0 to 14 share the core_clk flops evenly, chain 15 takes the ring_clk flops.
 # A flop whose Q feeds only the next flop's D (a synchronizer, a shift
 # stage) keeps that flop as its successor, so no chain ends on the first
@@ -122,7 +122,8 @@ proc strands {insts band} {
       utl::error FLW 923 "[$inst getName] lies on a loop of single-load flops"
     }
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+  # lsort is stable, so the band, sorted last, leads
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 # Core flops: strands in x order, cut into equal chains, each chain then
