@@ -89,3 +89,12 @@ scheme = "static"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "held released by case analysis while the chains shift"
+
+# Clock gates of idle engines and of an idle process's combiner registers.
+# The checks are bound into the gated clock cell, and the main bench may not
+# reach inside the design, so they stand in a bench of their own. It counts
+# for mutants and coverage, not at a release.
+[[extra_bench]]
+top = "nrx_tb"
+files = ["tb/nrx_tb.sv", "tb/nrx_gate_check.sv"]
+plusargs = ["+test=second_review +seed=13"]
