@@ -4,7 +4,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/nrx.toml
 
-.PHONY: all model cases unit signoff-function checks ci signoff clean
+.PHONY: all model cases estimator unit signoff-function checks ci signoff clean
 
 all: place
 
@@ -19,6 +19,11 @@ model:
 # Test vectors of the testbench, from the model
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# Phase tracking of the model's estimator against the plan's accuracy. Each
+# failure must stand in signoff/pending, and a row whose test passes must go.
+estimator:
+	$(PYTHON) tests/estimator_accuracy.py
 
 # Sign-off of the sources: lock, design, bench and mutants
 signoff-function:
@@ -68,6 +73,7 @@ ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 	$(MAKE) model
+	$(MAKE) estimator
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/ci_early_synth
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early_placed
