@@ -4,7 +4,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/nrx.toml
 
-.PHONY: all model cases estimator unit signoff-function checks ci signoff clean
+.PHONY: all model cases estimator open-cases unit signoff-function checks ci signoff clean
 
 all: place
 
@@ -24,6 +24,11 @@ cases:
 # failure must stand in signoff/pending, and a row whose test passes must go.
 estimator:
 	$(PYTHON) tests/estimator_accuracy.py
+
+# Testbench cases that sign-off does not run, held to signoff/pending in the
+# same way
+open-cases:
+	$(PYTHON) tests/run_cases.py
 
 # Sign-off of the sources: lock, design, bench and mutants
 signoff-function:
@@ -73,7 +78,7 @@ ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 	$(MAKE) model
-	$(MAKE) estimator
+	$(MAKE) estimator open-cases
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/ci_early_synth
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early_placed
