@@ -453,7 +453,7 @@ def case_sizes(engines):
 
 def case_position_map(engines):
     """A full RV 0 pass at K = 2560, E = 3040, at a noise level where the iterations vary, and new blocks at
-    K = 456 whose first values reach the read-modify-write back to back."""
+    K = 456 whose codeword bits 3 and 6 share a word, near the decoding threshold."""
     s = Script("position_map", engines)
     rng = np.random.default_rng(303)
     gset = nm.GlobalSet(cell_id=101, early_stop=1, max_iterations=8)
@@ -471,10 +471,11 @@ def case_position_map(engines):
     iterations = [status.iterations for status in statuses_of(s, first)]
     require(any(1 < count < 8 for count in iterations), f"iterations {iterations} do not vary")
 
-    # New blocks at K = 456 after a reception gap. The values that queue behind the bank clear reach the
-    # read-modify-write back to back, and codeword bits 3 and 6 then share word 2 of bank 1 three cycles
-    # apart, so bit 6 must take the word from its own pipeline. These noise draws were picked so that bit 6
-    # one lower in the soft buffer changes the attempt's status.
+    # New blocks at K = 456 after a reception gap. Codeword bits 3 and 6 share word 2 of bank 1, and these
+    # noise draws were picked so that bit 6 one lower in the soft buffer changes the attempt's status.
+    # Whether the two meet within three cycles in the read-modify-write is the front end's own timing,
+    # which no port shows. Today the filter restart lets the first values queue behind the bank clear, so
+    # they do. The read-modify-write's unit test covers every distance directly.
     gset = nm.GlobalSet(cell_id=33, early_stop=1, max_iterations=8, gap_limit=4)
     pset = nm.process_set(456, n_sf=2, m_rep=1, rnti=0x1357)
     s.writes(nm.register_writes(gset, {0: pset}))
