@@ -173,4 +173,4 @@ Three changes made after the reviews above went through the same kind of review,
 
 The reader found sound: every engine's access in the interleaved half goes to a different bank in every cycle and the backward stepper reproduces the interleaver at every step and window edge; extrinsic reads and delayed writes never meet on one word; the cycle budget at P = 1, 2 and 4 (10,970, 20,570 and 39,770 cycles); the early end of an attempt loses nothing that a later step needs; and the loop in normal operation at 0 and 50 Hz with subframes 0, 5 and 9 skipped, restarts, the 16-bit angle wrap and saturation.
 
-Two weaknesses remain open. At a spacing of ten subframes a step about 100 Hz off turns theta by whole turns between subframes, so only the slow filter of the slot angle pulls it back (2 of 8 runs at 0 Hz and 0 dB settled 12 to 13 degrees off). The gap counter runs from one processing start to the next, so a long wait in the RE buffer shortens the measured gap; a time stamp at arrival would close that.
+Two weaknesses remain open. At a spacing of ten subframes a step about 100 Hz off turns theta by whole turns between subframes, so only the slow filter of the slot angle pulls it back (2 of 8 runs at 0 Hz and 0 dB settled 12 to 13 degrees off). The gap counter runs from one processing start to the next, so a long wait in the RE buffer shortens the measured gap; a time stamp at arrival would close that. Each has a test that fails on the present design and stands in the pending list. The model test of the estimator's accuracy (``make estimator``) finds 3 of 16 runs at 0 Hz, 0 dB and one subframe in ten settled at a step 460 off, with estimates up to 67 degrees off, and the testbench case ``gap_wait`` (``make open-cases``) decodes a block that arrives 16 units after the one before it under a ``GAP_LIMIT`` of 8 only if the filters restart, which they do not after that one waited 12,000 cycles in the RE buffer.
