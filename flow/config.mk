@@ -60,11 +60,12 @@ export PRE_RESIZE_TCL                    = $(NRX_ROOT)/flow/resize_start.tcl
 export POST_DETAIL_PLACE_TCL             = $(NRX_ROOT)/flow/lock_registers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NRX_ROOT)/flow/repair_limits.tcl
 
-# Placement for wire length, with timing left to the repair after it. The
-# timing-driven mode spread each engine over the die and gave 11.6 m of
-# wire where this gives 7.7 m, and global routing then asked for 104% of
-# met1 to met4 instead of 72% (runs/floorplan_2.rst).
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement. With the chains stitched before the main pass it
+# spread each engine over the die (runs/floorplan_2.rst); with the chains
+# stitched after it, it shortens the placed wire from 6.9 to 5.9 m and the
+# global-route overflow from 43,300 to 7,575 tracks, and the setup miss at
+# global routing from -2.1 to -0.75 ns (runs/route_6.rst).
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Target density above the uniform one, so that connected logic packs
