@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import nrx_model as nm  # noqa: E402
-from nrx_model import ber, coding, decoder, ratematch, sequences  # noqa: E402
+from nrx_model import ber, coding, decoder, estimator_study, ratematch, sequences  # noqa: E402
 
 TESTS = {}
 
@@ -446,7 +446,9 @@ def main():
                         help="give every selected self-test (and the short study) a bad input; each must fail")
     parser.add_argument("--ber", choices=("short", "long", "none"), default="short",
                         help="error-rate study: short check (default), long study, or none")
-    parser.add_argument("--jobs", type=int, default=4, help="worker processes for the study")
+    parser.add_argument("--estimator", choices=("short", "long", "none"), default="short",
+                        help="estimator phase study: short check (default), long study, or none")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes for the studies")
     args = parser.parse_args()
 
     names = args.only if args.only is not None else list(TESTS)
@@ -460,6 +462,10 @@ def main():
             if not ber.run("short", jobs=args.jobs, output=os.devnull, corrupt=True):
                 failures.append("ber_short")
             names = names + ["ber_short"]
+        if args.estimator == "short":
+            if not estimator_study.run("short", jobs=args.jobs, corrupt=True):
+                failures.append("estimator_short")
+            names = names + ["estimator_short"]
         caught = [name for name in names if name in failures]
         missed = [name for name in names if name not in failures]
         print(f"corrupted inputs caught by {len(caught)} of {len(names)} self-tests")
@@ -474,6 +480,11 @@ def main():
         passed += int(ok)
         if not ok:
             failures.append(f"ber {args.ber}")
+    if args.estimator != "none":
+        ok = estimator_study.run(args.estimator, jobs=args.jobs)
+        passed += int(ok)
+        if not ok:
+            failures.append(f"estimator {args.estimator}")
     print(f"{passed} passed, {len(failures)} failed")
     return 1 if failures else 0
 

@@ -50,6 +50,8 @@ LOOP_STAGE = 63               # subframes since the restart from which the lower
 LOOP_NEAR = 5                 # largest elapsed subframes for the lower loop gains
 LOOP_PHASE_SHIFT = (1, 2)     # phase correction e / 2, then e / 4
 LOOP_STEP_GAIN = (32, 16)     # slot angle correction g * e / d, in 1/256 units
+# Slot angle change that moves the step by 65536 / (14 d), one whole turn of theta over d subframes
+STEP_ALIAS = tuple((2**23 + d // 2) // d if d else 0 for d in range(21))
 
 
 @dataclasses.dataclass(frozen=True)
@@ -61,6 +63,8 @@ class State:
     count: int                  # subframes since the restart, saturating at 255
     channel: tuple              # ((H0i, H0q), (H1i, H1q)), 8 times the estimate
     noise: int                  # filtered noise measure
+    slot_mean: int = 0          # slot angle filtered without the loop's corrections, as slot_angle
+    last_elapsed: int = 0       # elapsed subframes d of the last subframe, 0 after a restart
 
 
 @dataclasses.dataclass(frozen=True)
@@ -197,6 +201,19 @@ def _divide(value, divisor):
     return -quotient if value < 0 else quotient
 
 
+def _nearest_branch(slot_angle, slot_mean, elapsed, last_elapsed):
+    """The slot angle moved by whole turns of theta to the branch nearest the mean."""
+    if elapsed != last_elapsed:
+        return slot_angle
+    alias = STEP_ALIAS[elapsed]
+    offset = _signed(slot_angle - slot_mean, 24)
+    if offset > alias >> 1:
+        return _signed(slot_angle - alias, 24)
+    if offset < -(alias >> 1):
+        return _signed(slot_angle + alias, 24)
+    return slot_angle
+
+
 def shift_of(noise, soft_shift):
     return max(0, min(SHIFT_MAX, _bit_length(noise) - SHIFT_BIAS + soft_shift))
 
@@ -253,15 +270,25 @@ def estimate(state, words, re_user, global_set, gap=False):
     count = 0 if restart else min(state.count + 1, COUNT_LIMIT)
     step_weight = min(_bit_length(count + 1) - 1, STEP_FILTER_SHIFT)
     weight = min(step_weight, FILTER_SHIFT)
+
+    # The loop below cannot see a step that is off by 65536 / (14 d), since
+    # theta then turns by whole turns between subframes d apart, and it holds
+    # such a step against the slow slot angle filter. The slot angle itself
+    # has no such ambiguity, so a second filter follows it without the loop's
+    # corrections. While d repeats, the step moves to the branch nearest that
+    # mean, which changes theta over d subframes by whole turns only.
+    elapsed = 0 if restart else (absolute - state.last_subframe) % 20 or 20
     if restart:
+        slot_mean = slot_angle << 8
         slot_angle = slot_angle << 8
     else:
+        slot_mean = _signed(state.slot_mean + (_signed((slot_angle << 8) - state.slot_mean, 24) >> step_weight), 24)
         slot_angle = _signed(state.slot_angle + (_signed((slot_angle << 8) - state.slot_angle, 24) >> step_weight), 24)
+        slot_angle = _nearest_branch(slot_angle, slot_mean, elapsed, state.last_elapsed)
     step = ((slot_angle >> 8) * STEP_RECIPROCAL + 0x8000) >> 16
     if restart:
         phase = 0
     else:
-        elapsed = (absolute - state.last_subframe) % 20 or 20
         phase = (state.phase + 14 * elapsed * step) & 0xFFFF
 
     # Derotated sums of each port
@@ -327,7 +354,7 @@ def estimate(state, words, re_user, global_set, gap=False):
         restart=restart,
     )
     new_state = State(last_subframe=absolute, phase=phase, slot_angle=slot_angle, count=count,
-                      channel=tuple(channel), noise=noise)
+                      channel=tuple(channel), noise=noise, slot_mean=slot_mean, last_elapsed=elapsed)
     return job, new_state
 
 
