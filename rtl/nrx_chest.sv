@@ -122,6 +122,8 @@ module nrx_chest (
   logic [4:0]         last_subframe;
   logic [15:0]        phase;
   logic signed [23:0] slot_angle;
+  logic signed [23:0] slot_mean;
+  logic [4:0]         last_elapsed;
   logic [7:0]         count;
   logic signed [23:0] channel_i [2];
   logic signed [23:0] channel_q [2];
@@ -139,6 +141,7 @@ module nrx_chest (
   logic [4:0]  divisor;
   logic [7:0]  count_new;
   logic        late_gains;
+  logic        repeated;
   logic [3:0]  step_weight;
   logic [1:0]  weight;
 
@@ -178,6 +181,7 @@ module nrx_chest (
       divisor     <= elapsed;
       count_new   <= count_next;
       late_gains  <= count_next >= 8'd63 && elapsed <= 5'd5;
+      repeated    <= elapsed == last_elapsed;
       step_weight <= count_bits > 4'd8 ? 4'd8 : count_bits;
       weight      <= count_bits > 4'd3 ? 2'd3 : count_bits[1:0];
     end
@@ -492,6 +496,27 @@ module nrx_chest (
     end
   end
 
+  // Branch choice. A step off by 65536 / (14 d) turns theta by whole turns
+  // between subframes d apart, so the phase loop cannot see it. While d
+  // repeats, the step moves by that much towards the slot angle mean, which
+  // has no such ambiguity. STEP_ALIAS holds 2^23 / d rounded, in slot angle
+  // units.
+  localparam logic [23:0] STEP_ALIAS [32] = '{
+    24'd0,       24'd8388608, 24'd4194304, 24'd2796203, 24'd2097152, 24'd1677722, 24'd1398101, 24'd1198373,
+    24'd1048576, 24'd932068,  24'd838861,  24'd762601,  24'd699051,  24'd645278,  24'd599186,  24'd559241,
+    24'd524288,  24'd493448,  24'd466034,  24'd441506,  24'd419430,  24'd0,       24'd0,       24'd0,
+    24'd0,       24'd0,       24'd0,       24'd0,       24'd0,       24'd0,       24'd0,       24'd0
+  };
+
+  logic [23:0]        step_alias;
+  logic signed [23:0] alias_half;
+  logic signed [23:0] branch_offset;
+  logic signed [23:0] mean_diff;
+
+  assign step_alias    = STEP_ALIAS[divisor];
+  assign alias_half    = signed'({1'b0, step_alias[23:1]});
+  assign branch_offset = slot_angle - slot_mean;
+
   // Shift of the soft values from the filtered noise
   logic [5:0]        noise_bits;
   logic signed [7:0] shift_raw;
@@ -539,6 +564,7 @@ module nrx_chest (
     filter_step = (37'(filter_new) - 37'(filter_old)) >>> weight;
     filter_out  = restart ? filter_new : 36'(37'(filter_old) + filter_step);
     angle_diff  = {cordic_angle_out, 8'd0} - slot_angle;
+    mean_diff   = {cordic_angle_out, 8'd0} - slot_mean;
   end
 
   assign cordic_vector = state == S_NORMALIZE;
@@ -566,6 +592,8 @@ module nrx_chest (
       last_subframe <= 5'd0;
       phase         <= 16'd0;
       slot_angle    <= 24'sd0;
+      slot_mean     <= 24'sd0;
+      last_elapsed  <= 5'd0;
       count         <= 8'd0;
       noise         <= 35'd0;
       noise_sum     <= 36'd0;
@@ -703,16 +731,25 @@ module nrx_chest (
               op <= 5'd11;
             end else if (restart) begin
               slot_angle <= {cordic_angle_out, 8'd0};
+              slot_mean  <= {cordic_angle_out, 8'd0};
             end else begin
               slot_angle <= slot_angle + (angle_diff >>> step_weight);
+              slot_mean  <= slot_mean + (mean_diff >>> step_weight);
             end
             state <= S_STEP;
           end
         end
 
-        // Step, phase and the angle of each NRS symbol
+        // Branch choice, step, phase and the angle of each NRS symbol
         S_STEP: begin
           op <= op + 5'd1;
+          if (op == 5'd0 && repeated && !restart) begin
+            if (branch_offset > alias_half) begin
+              slot_angle <= slot_angle - step_alias;
+            end else if (branch_offset < -alias_half) begin
+              slot_angle <= slot_angle + step_alias;
+            end
+          end
           if (op == 5'd5) begin
             step <= 16'((product + 32'sd32768) >>> 16);
           end
@@ -771,6 +808,7 @@ module nrx_chest (
           if (op[2]) begin
             valid         <= 1'b1;
             last_subframe <= absolute;
+            last_elapsed  <= restart ? 5'd0 : divisor;
             count         <= count_new;
             op            <= 5'd0;
             state         <= S_OUTPUT;
