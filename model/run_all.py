@@ -155,6 +155,35 @@ def phase_loop(corrupt):
         frontend._divide = divide
 
 
+@selftest
+def gap_by_arrival(corrupt):
+    # GAP_LIMIT of 8 units; process 1 is inactive, so its subframes are dropped
+    gset = nm.GlobalSet(cell_id=17, gap_limit=8)
+    pset = nm.process_set(40, n_sf=10, m_rep=1)
+    flags = []
+
+    class Spy:
+        @staticmethod
+        def equalize(state, words, re_user, global_set, gap=False):
+            flags.append(gap)
+            return [0] * 304, state
+
+    unit = nm.receiver.GAP_UNIT
+    arrivals = [(0, 100), (1, 3 * unit), (0, 9 * unit + 100), (0, 9 * unit + 200), (0, 17 * unit + 100),
+                (0, 100000 * unit)]
+    receiver = nm.Receiver(frontend=Spy())
+    for address, value in nm.register_writes(gset, {0: pset}):
+        receiver.write(address, value)
+    for number, (proc, arrival) in enumerate(arrivals):
+        if corrupt and proc == 1:
+            receiver.last_arrival = arrival
+        receiver.subframe(np.zeros(168, dtype=np.uint32), nm.re_user(proc, number % 10, 0, number == 0),
+                          arrival=arrival)
+    # The dropped subframe does not shorten the gap; 8 units are not more than 8
+    expect(flags == [False, True, False, False, True], f"gap flags by arrival differ: {flags}")
+    expect(receiver.gap_units(2**40) == 0xFFFF, "the gap count does not stop at 65535")
+
+
 # Decoder
 
 def _codeword_soft(rng, k, amplitude):

@@ -129,6 +129,7 @@ module nrx #(
   logic        sf_avail;
   logic        sf_half;
   logic [7:0]  sf_user;
+  logic [15:0] sf_gap;
   logic        sf_release;
 
   logic        chest_re_en;
@@ -151,6 +152,7 @@ module nrx #(
     .sf_avail    (sf_avail),
     .sf_half     (sf_half),
     .sf_user     (sf_user),
+    .sf_gap      (sf_gap),
     .sf_release  (sf_release)
   );
 
@@ -204,6 +206,7 @@ module nrx #(
     .sf_avail      (sf_avail),
     .sf_half       (sf_half),
     .sf_user       (sf_user),
+    .sf_gap        (sf_gap),
     .sf_release    (sf_release),
     .proc_active   (proc_active),
     .proc_held     (proc_held),

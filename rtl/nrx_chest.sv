@@ -16,6 +16,7 @@ module nrx_chest (
   input  logic                 sf_avail,
   input  logic                 sf_half,
   input  logic [7:0]           sf_user,
+  input  logic [15:0]          sf_gap,
   output logic                 sf_release,
 
   input  logic [1:0]           proc_active,
@@ -98,22 +99,24 @@ module nrx_chest (
   assign accept          = ready_to_decide && !proc_held[proc] && (new_block || proc_active[proc]);
   assign drop            = ready_to_decide && !proc_held[proc] && !new_block && !proc_active[proc];
 
-  // Gap counter in units of 1024 cycles
-  logic [9:0]  gap_cycles;
+  // Gap since the arrival of the last processed subframe, in units of 1024
+  // cycles: the arrival stamps of the dropped subframes, then its own
   logic [15:0] gap_units;
+  logic [16:0] gap_sum;
+  logic [15:0] gap_total;
+  logic        gap_restart;
+
+  assign gap_sum     = 17'(gap_units) + 17'(sf_gap);
+  assign gap_total   = gap_sum[16] ? 16'hffff : gap_sum[15:0];
+  assign gap_restart = gap_total > global_cfg.gap_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_cycles <= 10'd0;
-      gap_units  <= 16'd0;
+      gap_units <= 16'd0;
     end else if (accept) begin
-      gap_cycles <= 10'd0;
-      gap_units  <= 16'd0;
-    end else begin
-      gap_cycles <= gap_cycles + 10'd1;
-      if (gap_cycles == 10'h3ff && gap_units != 16'hffff) begin
-        gap_units <= gap_units + 16'd1;
-      end
+      gap_units <= 16'd0;
+    end else if (drop) begin
+      gap_units <= gap_total;
     end
   end
 
@@ -157,7 +160,7 @@ module nrx_chest (
   assign elapsed      = elapsed_diff[5] || elapsed_diff == 6'd0 ? 5'(elapsed_diff + 6'd20) : elapsed_diff[4:0];
 
   always_comb begin
-    count_next = (!valid || gap_units > global_cfg.gap_limit) ? 8'd0
+    count_next = (!valid || gap_restart) ? 8'd0
                : (count == 8'hff ? count : count + 8'd1);
     count_plus = 9'(count_next) + 9'd1;
     count_bits = 4'd0;
@@ -170,7 +173,7 @@ module nrx_chest (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      restart     <= !valid || gap_units > global_cfg.gap_limit;
+      restart     <= !valid || gap_restart;
       half        <= sf_half;
       cell_id     <= global_cfg.cell_id;
       cell_mod6   <= 3'(global_cfg.cell_id % 9'd6);

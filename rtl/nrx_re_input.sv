@@ -1,7 +1,9 @@
 // RE stream input: aligns subframes on re_first and writes them into the
 // two halves of the RE buffer. A half becomes available once all 168 REs of
 // its subframe have been written; halves fill and drain in turn, so the
-// estimator always sees the oldest complete subframe first.
+// estimator always sees the oldest complete subframe first. Each subframe
+// carries the time since the one before it arrived, so that a wait in the
+// buffer does not change the gap that the estimator sees.
 module nrx_re_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +21,7 @@ module nrx_re_input (
   output logic        sf_avail,
   output logic        sf_half,
   output logic [7:0]  sf_user,
+  output logic [15:0] sf_gap,
   input  logic        sf_release
 );
 
@@ -119,6 +122,37 @@ module nrx_re_input (
     end
   end
 
+  // Arrival stamps: the 1024-cycle boundaries passed since the previous
+  // subframe was complete, up to 65535. The cycle counter runs freely, so
+  // the stamps of consecutive subframes add up to the boundaries between
+  // any two of them.
+  logic [9:0]  arrival_cycles;
+  logic [15:0] arrival_units;
+  logic [15:0] stamp [2];
+  logic        boundary;
+
+  assign boundary = arrival_cycles == 10'h3ff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_cycles <= 10'd0;
+      arrival_units  <= 16'd0;
+    end else begin
+      arrival_cycles <= arrival_cycles + 10'd1;
+      if (last) begin
+        arrival_units <= boundary ? 16'd1 : 16'd0;
+      end else if (boundary && arrival_units != 16'hffff) begin
+        arrival_units <= arrival_units + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last) begin
+      stamp[write_half] <= arrival_units;
+    end
+  end
+
   // RE buffer writes: RE n of half h at word 256h + n
   assign ram_en   = store;
   assign ram_addr = {write_half, index};
@@ -134,5 +168,6 @@ module nrx_re_input (
   assign sf_avail = full[read_half];
   assign sf_half  = read_half;
   assign sf_user  = user[read_half];
+  assign sf_gap   = stamp[read_half];
 
 endmodule

@@ -29,7 +29,8 @@ Transmitter
     npdsch_slots(start=0, skip=(0, 5, 9)) -> absolute subframe numbers for a transmission
     transmission(codeword, proc, pset, cell_id, slots, cycles=1, restarts=()) -> [Subframe]
     merge(*transmissions) -> [Subframe] in time order
-    Subframe(re_user, abs_subframe, tx, words, gap); re_user(proc, subframe, frame_odd, new_block, scramble_restart)
+    Subframe(re_user, abs_subframe, tx, words, gap, arrival)
+    re_user(proc, subframe, frame_odd, new_block, scramble_restart)
 
 Channel
     Channel(h0, h1, frequency_offset_hz, initial_phase, snr_db, scale)
@@ -43,6 +44,7 @@ Receiver
         Status.subframe (not compared) is the index of the input subframe that
         ended the repetition cycle; Receiver.subframe_log holds "dropped",
         "new_block" or "combined" for every input subframe
+    Receiver.gap_units(arrival): the estimator's gap count for a subframe arriving in that cycle
     Receiver.attempt_log: (proc, (d0, d1, d2), DecodeResult with trace) of every attempt
     Receiver.read(address): register readback (status fields as after the last event)
     block_words(bits) -> [Word] of a decoded block

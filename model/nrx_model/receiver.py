@@ -3,7 +3,9 @@
 Only the order of events is modelled. A decode attempt runs as soon as the
 subframe that ends its repetition cycle has been combined, so the statuses
 and blocks come out in the order the hardware gives them, and a process is
-never seen held.
+never seen held. Time enters only through the gap rule of the estimator: a
+subframe either carries its gap flag, or its arrival cycle, from which the
+receiver finds the flag as the RE input and the estimator do.
 """
 
 import dataclasses
@@ -13,6 +15,9 @@ import numpy as np
 
 from . import combiner, config, decoder, ratematch, sequences
 from .config import SOFT_PER_SUBFRAME
+
+GAP_UNIT = 1024
+GAP_COUNT_LIMIT = 0xFFFF
 
 
 @dataclasses.dataclass(frozen=True)
@@ -104,11 +109,28 @@ class Receiver:
     def core_reset(self):
         self.processes = [Process(), Process()]
         self.frontend_state = None
+        self.last_arrival = 0
 
-    def subframe(self, words, re_user, gap=False):
+    def gap_units(self, arrival):
+        """Units of 1024 cycles from the arrival of the last processed subframe, as the estimator sees them.
+
+        arrival is the core_clk cycle, counted from 0 in the first cycle after
+        the core reset, in which the last RE of a subframe is written into the
+        RE buffer. The count is the number of times the free-running 1024-cycle
+        counter of the RE input wrapped between the two arrivals, and stops at
+        65535.
+        """
+        return min(GAP_COUNT_LIMIT, arrival // GAP_UNIT - self.last_arrival // GAP_UNIT)
+
+    def subframe(self, words, re_user, gap=False, arrival=None):
         """Take one subframe; returns its Status if it ended a repetition cycle.
 
-        subframe_log gets "dropped", "new_block" or "combined" for it.
+        With an arrival cycle, gap is found from it and GAP_LIMIT: the
+        subframe follows a gap when more than GAP_LIMIT units have passed
+        since the arrival of the last subframe that was processed. Dropped
+        subframes do not count as processed, and the time they spent in the
+        RE buffer does not matter. subframe_log gets "dropped", "new_block"
+        or "combined" for it.
         """
         proc = re_user & 1
         subframe = (re_user >> 1) & 0xF
@@ -131,6 +153,9 @@ class Receiver:
             self.subframe_log.append("dropped")
             return None
         self.subframe_log.append("new_block" if new_block else "combined")
+        if arrival is not None:
+            gap = self.gap_units(arrival) > global_set.gap_limit
+            self.last_arrival = arrival
 
         soft, self.frontend_state = self.frontend.equalize(self.frontend_state, np.asarray(words), re_user,
                                                            global_set, gap)
@@ -198,5 +223,5 @@ def run(items, engines=4, frontend=None):
         elif isinstance(item, tuple):
             receiver.write(*item)
         else:
-            receiver.subframe(item.words, item.re_user, item.gap)
+            receiver.subframe(item.words, item.re_user, item.gap, item.arrival)
     return receiver

@@ -18,13 +18,16 @@ class Subframe:
 
     tx holds the two ports' complex REs before the channel; words holds the
     168 RE words after it (I in [31:16], Q in [15:0]). gap marks a subframe
-    that follows a reception gap longer than GAP_LIMIT.
+    that follows a reception gap longer than GAP_LIMIT. arrival, if given,
+    is the core_clk cycle in which its last RE is written into the RE
+    buffer, and the receiver then finds gap from it.
     """
     re_user: int
     abs_subframe: int
     tx: typing.Optional[np.ndarray] = None
     words: typing.Optional[np.ndarray] = None
     gap: bool = False
+    arrival: typing.Optional[int] = None
 
     @property
     def proc(self):

@@ -119,9 +119,9 @@ def main():
     parser.add_argument("--hold", type=int, default=-1, help="hold process 0 for a while after this job")
     parser.add_argument("--reset-in", type=int, default=-1, help="core reset at RE 100 of this subframe")
     parser.add_argument("--gap-in", type=int, default=-1,
-                        help="pause the stream before this subframe, past a GAP_LIMIT of 3 units")
+                        help="pause the stream before this subframe, past a GAP_LIMIT of 10 units")
     parser.add_argument("--gap-limit", type=int, default=None,
-                        help="GAP_LIMIT (3 with --gap-in, otherwise 1016)")
+                        help="GAP_LIMIT (10 with --gap-in, otherwise 1016)")
     parser.add_argument("--period", type=int, default=1,
                         help="NPDSCH on every period-th subframe only (no other subframes skipped)")
     parser.add_argument("--zero-in", type=int, default=-1, help="this subframe's REs are all zero")
@@ -146,7 +146,7 @@ def main():
     if args.zero_in >= 0:
         user, words, bits = subframes[args.zero_in]
         subframes[args.zero_in] = (user, [0] * len(words), bits)
-    gap_limit = args.gap_limit if args.gap_limit is not None else 3 if args.gap_in >= 0 else 1016
+    gap_limit = args.gap_limit if args.gap_limit is not None else 10 if args.gap_in >= 0 else 1016
     if args.reset_in >= 0:
         # The process needs a new block after the reset
         user, words, bits = subframes[args.reset_in + 1]

@@ -29,6 +29,7 @@ module tb_chain;
   logic        sf_avail;
   logic        sf_half;
   logic [7:0]  sf_user;
+  logic [15:0] sf_gap;
   logic        sf_release;
   logic        chest_re_en;
   logic [8:0]  chest_re_addr;
@@ -50,6 +51,7 @@ module tb_chain;
     .sf_avail   (sf_avail),
     .sf_half    (sf_half),
     .sf_user    (sf_user),
+    .sf_gap     (sf_gap),
     .sf_release (sf_release)
   );
 
@@ -99,6 +101,7 @@ module tb_chain;
     .sf_avail      (sf_avail),
     .sf_half       (sf_half),
     .sf_user       (sf_user),
+    .sf_gap        (sf_gap),
     .sf_release    (sf_release),
     .proc_active   (proc_active),
     .proc_held     (proc_held),

@@ -37,6 +37,7 @@ module tb_frontend;
   logic        sf_avail;
   logic        sf_half;
   logic [7:0]  sf_user;
+  logic [15:0] sf_gap;
   logic        sf_release;
 
   nrx_re_input u_re_input (
@@ -53,6 +54,7 @@ module tb_frontend;
     .sf_avail   (sf_avail),
     .sf_half    (sf_half),
     .sf_user    (sf_user),
+    .sf_gap     (sf_gap),
     .sf_release (sf_release)
   );
 
@@ -108,6 +110,7 @@ module tb_frontend;
     .sf_avail      (sf_avail),
     .sf_half       (sf_half),
     .sf_user       (sf_user),
+    .sf_gap        (sf_gap),
     .sf_release    (sf_release),
     .proc_active   (proc_active),
     .proc_held     (proc_held),
