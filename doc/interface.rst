@@ -144,11 +144,16 @@ REs of one subframe arrive in symbol order, 12 subcarriers each, so RE n of a su
      - ``scramble_restart``
      - Restart the descrambling sequence at this subframe; ``new_block`` implies it
 
-Every subframe on the stream carries NPDSCH for its process. Time between subframes is counted from ``subframe`` and ``frame_odd`` modulo 20, and also by a ``core_clk`` counter (see ``GAP_LIMIT``).
+Every subframe on the stream carries NPDSCH for its process. Time between subframes is counted from ``subframe`` and ``frame_odd`` modulo 20, and also by a ``core_clk`` counter from the arrival of one processed subframe to the arrival of the next (see Reception gap).
 
-A subframe is taken into the RE buffer once all 168 REs have arrived. If ``re_first`` comes before RE 167, the REs before it are dropped and the new subframe starts. REs after RE 167 without ``re_first`` are dropped. After a core reset, REs are dropped until the first ``re_first``.
+A subframe is taken into the RE buffer once all 168 REs have arrived, and it arrives in the cycle in which its RE 167 is taken. If ``re_first`` comes before RE 167, the REs before it are dropped and the new subframe starts. REs after RE 167 without ``re_first`` are dropped. After a core reset, REs are dropped until the first ``re_first``.
 
 ``re_ready`` is low while the core is in reset, and while both halves of the RE buffer hold subframes that have not been processed. It can then stay low for as long as ``m_axis_tready`` is held low.
+
+Reception gap
+~~~~~~~~~~~~~
+
+A processed subframe restarts the channel and phase filters, as after a core reset, when the gap from the arrival of the last processed subframe to its own arrival exceeds ``GAP_LIMIT``. The gap counts the 1024-cycle boundaries of a counter that runs freely from the core reset, up to 65,535, so an interval of L ``core_clk`` cycles reads ``floor(L / 1024)`` or one more. A ``GAP_LIMIT`` of 65,535 therefore never restarts them. The time a subframe waits in the RE buffer before its processing starts does not count, and dropped subframes do not end the gap. Cycles in which ``re_ready`` holds the stream back delay the arrivals and do count. For example, with the reset value of 1016, subframes 10 apart (1,040,000 cycles) never restart the filters and subframes 11 apart always do.
 
 Decoded blocks
 --------------
@@ -217,7 +222,7 @@ Register map
      - ``GAP_LIMIT``
      - RW
      - 0x0000_03F8
-     - [15:0] gap in units of 1024 ``core_clk`` cycles; a subframe that follows a longer gap restarts the channel and phase filters (1016 is about 10 subframes)
+     - [15:0] gap in units of 1024 ``core_clk`` cycles; a processed subframe that arrives more than this after the last processed one restarts the channel and phase filters (1016 is about 10 subframes, see Reception gap)
    * - 0x03
      - ``SCRATCH``
      - RW

@@ -29,7 +29,7 @@ The engine count ``ENGINES`` (P in the formulas) sizes the decoder. We plan for 
      - both
      - 600
    * - ``nrx_re_input``
-     - RE stream input, subframe alignment, RE buffer writes
+     - RE stream input, subframe alignment, RE buffer writes, arrival stamps
      - core_clk
      - 800
    * - ``nrx_chest``
@@ -80,7 +80,7 @@ Subframe timing
 
 A subframe lasts 1 ms on air, which is 104,000 core_clk cycles, and REs come in bursts at up to one per cycle. ``re_first`` marks RE 0 of each subframe and carries the sideband ``re_user`` (process, subframe number, frame parity, new-block and scrambling-restart flags). The input aligns to ``re_first``, so a core reset in the middle of a subframe never misaligns the subframes after it.
 
-The estimator advances its accumulated phase by 14 symbol steps for each subframe that has elapsed since the last one it processed. It counts the elapsed subframes from the subframe number and the frame parity, so subframes without NPDSCH (0, 5 and 9 on the anchor carrier) are not lost. Those two fields identify a subframe only modulo 20, though, and a longer pause in reception would go unnoticed. A core_clk counter therefore also times the gap, in units of 1024 cycles, from the start of one accepted subframe to the start of the next. A subframe that follows a gap of more than ``GAP_LIMIT`` units restarts the phase and channel filters from its own NRS, and so does the first subframe after a core reset. The reset value 1016 gives 1,040,384 cycles, about ten subframes, which is halfway to the ambiguity at 20. Time that a subframe spends waiting in the RE buffer counts too. A restart after such a wait only costs the filters their history, whereas a missed multiple of 20 subframes would leave the estimates rotated by a wrong phase.
+The estimator advances its accumulated phase by 14 symbol steps for each subframe that has elapsed since the last one it processed. It counts the elapsed subframes from the subframe number and the frame parity, so subframes without NPDSCH (0, 5 and 9 on the anchor carrier) are not lost. Those two fields identify a subframe only modulo 20, though, and a longer pause in reception would go unnoticed. A core_clk counter therefore also times the gap, in units of 1024 cycles, from the arrival of one processed subframe to the arrival of the next, where a subframe arrives in the cycle in which its last RE is written into the RE buffer. A subframe that arrives more than ``GAP_LIMIT`` units after the last processed one restarts the phase and channel filters from its own NRS, and so does the first subframe after a core reset. The reset value 1016 gives 1,040,384 cycles, about ten subframes, which is halfway to the ambiguity at 20. Because the gap is taken at arrival, a wait in the RE buffer behind a held process changes nothing. Timed from one processing start to the next, as in the first design, a long wait of the earlier subframe shortened the measured gap, and a pause of 20 subframes could then pass without a restart.
 
 Transmission conventions
 ------------------------
@@ -104,7 +104,9 @@ The estimator and the equalizer work on one subframe at a time, in integer arith
 
 RE words hold I and Q as 16-bit two's complement values. The LS estimates and their sums are exact at any input level, but the estimate handed to the equalizer grows by about 2.33 and the equalizer's rotated estimate by about 3.84 against a port coefficient, and both saturate at 16 bits. A port coefficient should therefore stay below about 2^13 LSB. The model's channel uses 2048 LSB for a unit coefficient.
 
-Only subframes that the estimator processes touch its state. A dropped subframe changes nothing, and a subframe that waits in the RE buffer is estimated when it starts. The filters restart from the subframe's own NRS after a core reset and after a gap of more than ``GAP_LIMIT`` units (see Subframe timing). The gap counter is 16 bits wide and counts whole units of 1024 core_clk cycles. It returns to 0 in the cycle in which the estimator accepts a subframe for processing, and it stops at 65,535 instead of wrapping. A subframe restarts the filters when the count at its own acceptance exceeds ``GAP_LIMIT``, so a value of 65,535 never restarts them. Because the count runs from one processing start to the next, a wait of the earlier subframe in the RE buffer shortens the measured gap by the length of that wait.
+Only subframes that the estimator processes touch its state. A dropped subframe changes nothing except the gap count, and a subframe that waits in the RE buffer is estimated when it starts. The filters restart from the subframe's own NRS after a core reset and after a gap of more than ``GAP_LIMIT`` units (see Subframe timing).
+
+The gap is measured in two places. The RE input runs a 10-bit cycle counter freely from the core reset and counts its wraps, the 1024-cycle boundaries, in a 16-bit register that stops at 65,535. When the last RE of a subframe is written, the count so far becomes that subframe's arrival stamp, kept beside its ``re_user`` byte, and the count starts again from the boundaries still to come (a boundary in that very cycle goes to the next stamp). Every boundary therefore lies in exactly one stamp, and the stamps of consecutive subframes add up to the boundaries between any two arrivals. The estimator adds the stamps of the subframes that it drops into ``gap_units``, saturating at 65,535. For a subframe that it processes it adds the subframe's own stamp, restarts the filters if the sum exceeds ``GAP_LIMIT`` and clears ``gap_units``. A value of 65,535 therefore never restarts them. An interval of L cycles holds ``floor(L / 1024)`` or one more boundaries, so subframes d apart, 101.5625*d units, read 1,015 or 1,016 units at d = 10, and a restart at d = 11 needs a limit below 1,117. For example, a subframe that arrives 20,000 cycles after the last processed one reads 19 or 20 units whether it was processed at once or waited 50,000 cycles behind a held process. Note that arrivals wait too while ``re_ready`` is low, so a stall of the stream by a full RE buffer counts as a gap, and one longer than ``GAP_LIMIT`` restarts the filters.
 
 CORDIC
 ~~~~~~
@@ -155,14 +157,14 @@ The filters count the subframes n since the last restart (0 at the restart, then
      - 3
      - 3
 
-The filtered slot angle A has 24 bits, 8 of them fraction. At a restart ``A = 256*psi``, and otherwise ``A = A + (wrap24(256*psi - A) >> ws)``, modulo 2^24, where wrap24 takes the difference as a signed 24-bit value. The step is ``step = ((A >> 8) * 9362 + 32768) >> 16``, since 9362 is 2^16 / 7 rounded. A is read as a signed 24-bit value here, so ``A >> 8`` is a signed 16-bit value and a negative offset gives a negative step (-234 at -50 Hz).
+The filtered slot angle A has 24 bits, 8 of them fraction. At a restart ``A = 256*psi``, and otherwise ``A = A + (wrap24(256*psi - A) >> ws)``, modulo 2^24, where wrap24 takes the difference as a signed 24-bit value. The slot angle mean M follows psi in the same way, with the same weights, but takes none of the loop's corrections described below. While d repeats, A is then moved to its branch nearest M (see Branch of the step), and the step is ``step = ((A >> 8) * 9362 + 32768) >> 16``, since 9362 is 2^16 / 7 rounded. A is read as a signed 24-bit value here, so ``A >> 8`` is a signed 16-bit value and a negative offset gives a negative step (-234 at -50 Hz).
 
 Accumulated phase
 ~~~~~~~~~~~~~~~~~
 
-The phase theta belongs to symbol 0 of the subframe. It is 0 at a restart. Otherwise, before the correction below, with ``a = 10*frame_odd + subframe`` and the previous processed subframe's a', the subframe has ``d = (a - a') % 20`` subframes of distance, where 0 counts as 20, and ``theta = theta' + 14*d*step``. The step in this sum is the subframe's own, computed from A after the update by this subframe's psi and before the correction below. Symbol l of the subframe has the phase ``theta + l*step``. At 50 Hz the step is 234, so from subframe 4 to subframe 6, with subframe 5 skipped, d is 2 and theta advances by 6552.
+The phase theta belongs to symbol 0 of the subframe. It is 0 at a restart. Otherwise, before the correction below, with ``a = 10*frame_odd + subframe`` and the previous processed subframe's a', the subframe has ``d = (a - a') % 20`` subframes of distance, where 0 counts as 20, and ``theta = theta' + 14*d*step``. The step in this sum is the subframe's own, computed from A after the update by this subframe's psi and the branch choice, and before the correction below. Symbol l of the subframe has the phase ``theta + l*step``. At 50 Hz the step is 234, so from subframe 4 to subframe 6, with subframe 5 skipped, d is 2 and theta advances by 6552.
 
-The distance d ranges from 1 to 20. At the reset ``GAP_LIMIT`` of 1016 units, subframes that are processed as they arrive are at most 10 apart, because a distance of 11 subframes (1,117 units) restarts the filters. A larger d is seen only after a wait in the RE buffer or with a larger ``GAP_LIMIT``, and a value of 1,218 units or more lets d = 12 through.
+The distance d ranges from 1 to 20. At the reset ``GAP_LIMIT`` of 1016 units, processed subframes are at most 10 apart, because a distance of 11 subframes (1,117 or 1,118 units) restarts the filters. A larger d is seen only with a larger ``GAP_LIMIT``. A value of 1,219 units or more lets d = 12 through, and 2,032 or more lets d = 20 through.
 
 Channel filter and phase correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,50 +180,101 @@ The gains are k = 2 and g = 16 for a subframe with n of 63 or more and d of 5 or
 
 A step error shows up in the next e multiplied by 14*d, so the division by d keeps the loop's gain the same at every distance. Without it the loop rings with alternating sign at d = 10 and diverges from d = 12 on. The lower gains let less of the noise of e into theta and the step, which pays at low SNR when the subframes are close together. Subframes far apart need the higher gains, because the noise of the step reaches theta 14*d times over and only the loop works it off. In model runs the lower gains gave a larger error than the higher ones from d = 10 on and about the same at d = 5. We also keep the higher gains until n = 63, where the slot angle filter has reached ``ws`` = 6. A switch at n = 15 left the step noisy while the phase correction was already small, and subframes 12 apart then strayed beyond 45 degrees in 1.7 % of the estimates between n = 15 and n = 80 at 8 dB.
 
-The sums T are then rotated again with the corrected theta and the same step, and these U(p) go into the filter, ``H = H + ((U - H) >> w)`` for I and Q. This is a second-order loop around the channel filter. The table gives the model's phase error at 50 Hz with unit port coefficients, over 8 runs of 400 processed subframes, leaving out the first 80 of each. The error is the angle between each symbol's rotated estimate and the true channel of that symbol and port, and an error beyond 45 degrees turns a QPSK bit even without noise. "Plain" is the loop with ``A = A + 32*e`` and ``theta = theta + (e >> 1)`` throughout.
+The sums T are then rotated again with the corrected theta and the same step, and these U(p) go into the filter, ``H = H + ((U - H) >> w)`` for I and Q. This is a second-order loop around the channel filter. The plain loop, with ``A = A + 32*e`` and ``theta = theta + (e >> 1)`` throughout, left 51 % of the estimates beyond 45 degrees at every 10th subframe and 0 dB, which is why the correction of A is divided by d and the gains are staged.
+
+Branch of the step
+~~~~~~~~~~~~~~~~~~
+
+The loop sees the step only through theta, and theta advances by 14*d steps between processed subframes. A step that is off by ``65536 / (14*d)`` therefore turns theta by one turn more or less, and e cannot see it. At d = 10 that is 468 (about 100 Hz), at d = 20 it is 234 (50 Hz). Within a subframe, though, such a step tilts the symbol phases by about 2.6 degrees a symbol at d = 10, and the channel filter settles on the mean, so the first and last symbols are about 23 and 10 degrees off. The loop also holds such a step against the slot angle filter, because every small move away from it shows up in e and the correction c pushes A back, whereas the filter pulls with a weight of only 1/256. At 0 dB the first few values of psi are noisy enough to start the loop on that branch, and before the branch choice 13 of 128 model runs at d = 10 and 0 Hz stayed there, as did 36 of 128 at d = 20 and 50 Hz.
+
+The slot angle psi has no such ambiguity, since one subframe measures it over the whole range of plus or minus 4681 (1000 Hz). The mean M is psi filtered exactly as A is, without the loop's corrections, so it is noisier than A but never locks to a wrong branch. When a subframe has the same d as the one before it, the estimator moves A by whole turns of theta towards M. With ``D = wrap24(A - M)`` and the slot angle change of one turn, ``Q(d) = round(2^23 / d)``, it sets ``A = A - Q(d)`` if D is above ``Q(d) >> 1``, ``A = A + Q(d)`` if D is below ``-(Q(d) >> 1)``, and leaves A as it is otherwise. The step then changes by the nearest whole number to 65536 / (14*d), so theta over the d subframes changes by one turn and at most 156 units (0.9 degree) besides at d = 10, and 296 units at d = 20. The loop takes that up like any small error. For example, at d = 10 Q is 838,861, so A moves when it is more than 419,430 (a step of 234, 50 Hz) from M. When d changes from one subframe to the next the move would turn theta over the new distance by a fraction of a turn, and a wrong step is not hidden from e anyway, so the estimator leaves A alone. In the same 128 runs with a move at every d, all but 0, 5 and 9 at -10 dB gave 11.2 % of the estimates beyond 45 degrees instead of 9.4 %. M and the d of the last subframe (0 after a restart) are kept with the estimator state. The RTL holds Q(d) in a table of 20 entries and makes the move in the first cycle of the step pass, so the estimator takes no longer.
+
+The table gives the model's phase error with unit port coefficients, over 128 runs of 400 processed subframes with seeds 0 to 127, leaving out the first 80 of each (the model's record "Estimator phase study", from the long form of the estimator study). The error is the angle between each symbol's rotated estimate and the true channel of that symbol and port, and an error beyond 45 degrees turns a QPSK bit even without noise. A run is locked off when its step over its last 100 subframes is more than 100 from the true step.
 
 .. list-table::
    :header-rows: 1
 
-   * - NPDSCH subframes, SNR per RE
-     - Plain loop, rms error
-     - Plain loop, beyond 45 degrees
-     - Loop with division and staged gains, rms error
-     - Loop with division and staged gains, beyond 45 degrees
-   * - every 10th, 8 dB
-     - 31.8 degrees
-     - 9.6 %
+   * - NPDSCH subframes, SNR per RE, offset
+     - rms error
+     - beyond 45 degrees
+     - runs locked off
+     - without the branch choice, rms error
+     - beyond 45 degrees
+     - runs locked off
+   * - every 10th, 8 dB, 50 Hz
+     - 3.2 degrees
+     - 0 %
+     - 0
+     - 3.2 degrees
+     - 0 %
+     - 0
+   * - every 10th, 0 dB, 50 Hz
+     - 8.2 degrees
+     - 0.002 %
+     - 0
+     - 9.0 degrees
+     - 0.020 %
+     - 8
+   * - every 10th, 0 dB, 0 Hz
+     - 8.1 degrees
+     - 0.002 %
+     - 0
+     - 9.5 degrees
+     - 0.037 %
+     - 13
+   * - every 12th, 8 dB, 50 Hz, ``GAP_LIMIT`` 1,300
      - 3.3 degrees
      - 0 %
-   * - every 10th, 0 dB
-     - 69.0 degrees
-     - 51 %
-     - 8.4 degrees
+     - 0
+     - 3.3 degrees
      - 0 %
-   * - every 12th, 8 dB, ``GAP_LIMIT`` 1,300
-     - 78.0 degrees
-     - 61 %
-     - 3.4 degrees
+     - 0
+   * - every 20th, 8 dB, 50 Hz, ``GAP_LIMIT`` 2,100
+     - 3.8 degrees
      - 0 %
-   * - every 5th, -5 dB
-     - 30.9 degrees
-     - 12.3 %
-     - 15.1 degrees
-     - 0.56 %
-   * - all but 0, 5 and 9, 8 dB
-     - 3.1 degrees
+     - 0
+     - 4.1 degrees
      - 0 %
+     - 4
+   * - every 20th, 0 dB, 50 Hz, ``GAP_LIMIT`` 2,100
+     - 9.9 degrees
+     - 0.044 %
+     - 0
+     - 11.0 degrees
+     - 0.083 %
+     - 36
+   * - every 20th, 0 dB, 0 Hz, ``GAP_LIMIT`` 2,100
+     - 9.9 degrees
+     - 0.045 %
+     - 0
+     - 11.3 degrees
+     - 0.121 %
+     - 45
+   * - every 5th, -5 dB, 50 Hz
+     - 14.8 degrees
+     - 0.70 %
+     - 0
+     - 19.3 degrees
+     - 3.9 %
+     - 17
+   * - all but 0, 5 and 9, 8 dB, 50 Hz
      - 2.7 degrees
      - 0 %
-   * - all but 0, 5 and 9, -10 dB
-     - 36.7 degrees
-     - 15.1 %
-     - 26.9 degrees
-     - 8.1 %
+     - 0
+     - 2.7 degrees
+     - 0 %
+     - 0
+   * - all but 0, 5 and 9, -10 dB, 50 Hz
+     - 28.6 degrees
+     - 9.4 %
+     - 1
+     - 31.2 degrees
+     - 10.4 %
+     - 3
 
-Subframes far apart leave one weakness. At d = 10 a step that is 468 off (about 100 Hz) turns theta by whole turns from one processed subframe to the next, so e cannot see it, and only the slot angle filter pulls the step back, at its weight of 1/256. In model runs at 0 Hz, 0 dB and d = 10, two of eight runs settled near such a step, with a mean error of about -12 degrees against 0 degrees in the others. No run at 8 dB showed it. The step that is off by whole turns is 65536 / (14*d), which is 234 (50 Hz) at d = 20.
+No point got worse. At every 5th subframe and -5 dB the loop without the branch choice also locked off in 17 runs, which the review had not seen. The one run locked off at -10 dB (seed 118) wanders rather than locks, and is off in the runs without the choice too.
 
-U and H are signed 24-bit values. A sum T needs 19 bits at most (2^17 for both parts at full-scale input), and U stays below 4 * 1.65 * sqrt(2) * 2^17, about 1.22 * 10^6, so neither U nor H can wrap. The noise measure and F are unsigned 35-bit values. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
+U and H are signed 24-bit values, and so is M. A sum T needs 19 bits at most (2^17 for both parts at full-scale input), and U stays below 4 * 1.65 * sqrt(2) * 2^17, about 1.22 * 10^6, so neither U nor H can wrap. The noise measure and F are unsigned 35-bit values. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
 
 The estimator hands the equalizer ``h(p) = sat16(H(p) >> 3)``, theta, the step and the shift ``clamp(bits(F) - 3 + soft_shift, 0, 31)``, where bits(F) is the number of bits of F (0 for 0) and ``soft_shift`` is signed.
 
