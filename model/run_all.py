@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import nrx_model as nm  # noqa: E402
-from nrx_model import ber, coding, decoder, ratematch, sequences  # noqa: E402
+from nrx_model import ber, coding, decoder, estimator_study, ratematch, sequences  # noqa: E402
 
 TESTS = {}
 
@@ -153,6 +153,35 @@ def phase_loop(corrupt):
         expect(worst <= 10, f"after an all-zero subframe an estimate is {worst:.0f} degrees off")
     finally:
         frontend._divide = divide
+
+
+@selftest
+def gap_by_arrival(corrupt):
+    # GAP_LIMIT of 8 units; process 1 is inactive, so its subframes are dropped
+    gset = nm.GlobalSet(cell_id=17, gap_limit=8)
+    pset = nm.process_set(40, n_sf=10, m_rep=1)
+    flags = []
+
+    class Spy:
+        @staticmethod
+        def equalize(state, words, re_user, global_set, gap=False):
+            flags.append(gap)
+            return [0] * 304, state
+
+    unit = nm.receiver.GAP_UNIT
+    arrivals = [(0, 100), (1, 3 * unit), (0, 9 * unit + 100), (0, 9 * unit + 200), (0, 17 * unit + 100),
+                (0, 100000 * unit)]
+    receiver = nm.Receiver(frontend=Spy())
+    for address, value in nm.register_writes(gset, {0: pset}):
+        receiver.write(address, value)
+    for number, (proc, arrival) in enumerate(arrivals):
+        if corrupt and proc == 1:
+            receiver.last_arrival = arrival
+        receiver.subframe(np.zeros(168, dtype=np.uint32), nm.re_user(proc, number % 10, 0, number == 0),
+                          arrival=arrival)
+    # The dropped subframe does not shorten the gap; 8 units are not more than 8
+    expect(flags == [False, True, False, False, True], f"gap flags by arrival differ: {flags}")
+    expect(receiver.gap_units(2**40) == 0xFFFF, "the gap count does not stop at 65535")
 
 
 # Decoder
@@ -446,7 +475,9 @@ def main():
                         help="give every selected self-test (and the short study) a bad input; each must fail")
     parser.add_argument("--ber", choices=("short", "long", "none"), default="short",
                         help="error-rate study: short check (default), long study, or none")
-    parser.add_argument("--jobs", type=int, default=4, help="worker processes for the study")
+    parser.add_argument("--estimator", choices=("short", "long", "none"), default="short",
+                        help="estimator phase study: short check (default), long study, or none")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes for the studies")
     args = parser.parse_args()
 
     names = args.only if args.only is not None else list(TESTS)
@@ -460,6 +491,10 @@ def main():
             if not ber.run("short", jobs=args.jobs, output=os.devnull, corrupt=True):
                 failures.append("ber_short")
             names = names + ["ber_short"]
+        if args.estimator == "short":
+            if not estimator_study.run("short", jobs=args.jobs, corrupt=True):
+                failures.append("estimator_short")
+            names = names + ["estimator_short"]
         caught = [name for name in names if name in failures]
         missed = [name for name in names if name not in failures]
         print(f"corrupted inputs caught by {len(caught)} of {len(names)} self-tests")
@@ -474,6 +509,11 @@ def main():
         passed += int(ok)
         if not ok:
             failures.append(f"ber {args.ber}")
+    if args.estimator != "none":
+        ok = estimator_study.run(args.estimator, jobs=args.jobs)
+        passed += int(ok)
+        if not ok:
+            failures.append(f"estimator {args.estimator}")
     print(f"{passed} passed, {len(failures)} failed")
     return 1 if failures else 0
 
