@@ -361,13 +361,7 @@ All 13 macros are dual-port memories of the kit with a read-write port 0 and a r
 
 The bank, word and lane of each soft value are given in the section Rate matching and soft buffer. The four banks of a process belong either to the combiner or to the decoder, never to both at once, and the scheduler sets which. The soft buffer unit only selects the port signals of each bank from one owner or the other. The extrinsic banks serve one attempt at a time and are not cleared between attempts, because the first half-iteration of an attempt takes La as 0 whatever they hold. The estimator and the equalizer read the RE buffer in separate phases of a subframe, so they share port 1 through a multiplexer.
 
-The hard-decision buffer is not a macro. It holds 80 words of 32 bits in flip-flops inside ``nrx_turbo``, with bit b of word w holding a(32w + b), as one ring of 80 / P words for each engine. Each first half-iteration writes it, the CRC reads it during the following second half-iteration, and the output unit reads it one word a cycle after a pass. It keeps the block until the next attempt starts.
-
-Each engine gathers the decisions of a window in a 64-bit register, starting at the bit offset of its segment within a word. At the end of the window the lower word goes into the engine's ring and the upper word stays as the start of the next window. After the last window one more word goes in when the segment ends beyond the lower word. A ring therefore holds exactly the words that its segment touches, in order from its head, and its length is set to that count for each attempt. Over the QPP table that is at most 80 / P words. A ring is folded into two rows of registers, so that a word leaves the head along one row and comes back along the other, and the column at which the rows join sets the length.
-
-Both readers go through the addresses one at a time from 0 upwards. A ring turns by one place in the cycle after the reader leaves one of its words, and until then the next word is read from the second place. Any other change of address, such as the jump back to 0 at the start of a pass, turns no ring. A complete CRC pass thus brings every ring back to its first word for the output unit. The output unit may stop one word short of the end, which leaves a ring one place on, but the next first half-iteration refills every ring from any position, because a ring of n words takes exactly n writes. A word shared by two segments is the OR of both rings' heads, because each ring holds zeros outside its own segment. For example, at K = 40 and P = 4 the segments start at bits 0, 10, 20 and 30. Word 0 then takes bits from all four rings, and only ring 3 has a second word, for bits 32 to 39.
-
-The buffer was first built as 80 addressed words behind one 80-way read multiplexer, and each window was merged into it by read-modify-write through a barrel shift, so its write and read data ran to all 2,560 registers. The wire demand report of route-5 ranked it fifth of the units, with 0.83 m of half-perimeter wire for 0.168 mm2 of cells, mostly in nets that span the unit (run record "Route-5: wire demand, the reset tree and the chain ends", section "Where the overflow comes from"). In the rings each register connects only to its neighbours, and the data enter and leave at the head end of each ring.
+The hard-decision buffer is not a macro. It is 80 words of 32 bits in flip-flops inside ``nrx_turbo``, with bit b of word w holding a(32w + b). Each first half-iteration writes it, the CRC reads it during the following second half-iteration, and the output unit reads it one word a cycle after a pass. It keeps the block until the next attempt starts.
 
 Read and write of one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
