@@ -40,7 +40,7 @@ synth: $(SYNTH_NETLIST)
 # A new netlist, setting or hook starts the layout afresh
 FLOW_HOOKS := $(addprefix flow/,scan_replace.tcl floorplan.tcl macro_registers.tcl tapcell.tcl pdn.tcl \
 	fastroute.tcl pins.tcl global_place_start.tcl pin_registers.tcl scan_stitch.tcl placed_registers.tcl \
-	padding.tcl lock_registers.tcl reset_tree.tcl resize_start.tcl repair_limits.tcl)
+	padding.tcl lock_registers.tcl reset_tree.tcl resize_start.tcl channel_blockages.tcl repair_limits.tcl)
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SRAM_VIEWS) flow/config.mk $(FLOW_HOOKS) \
 		constraints/func.sdc constraints/nrx_common.sdc
