@@ -15,7 +15,7 @@ set end_strip 45.0
 set keep_out 15.0
 set stack_gap 40.0
 set south_gap 36.0
-set re_corridor 150.0
+set re_corridor 250.0
 
 # Macros by master; a soft bank's path holds its process and bank indices,
 # an extrinsic bank's path its bank index

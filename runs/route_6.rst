@@ -1,0 +1,185 @@
+Route-6: a routable layout of the frozen outline
+================================================
+
+route-5 ended global routing with 111,517 tracks of overflow and detailed
+routing far from clean (runs/route_5.rst). This round worked the causes
+side by side and judged every step at global routing, with the same
+outline, four engines and signals on met1 to met4. The trials ran from
+clones at four or six threads; each row below is in runs/runs.csv under the
+name given here.
+
+The largest cause was not in the RTL. The scan chains were stitched by the
+places of a first placement and then ordered wrongly, and the main
+placement pulled every flop towards that order. With that mended and the
+placer timing-driven again, the placed half-perimeter wire fell from 9.7
+to about 6 m.
+
+Global-route layers
+-------------------
+
+The flat adjustment of 0.2 on met1 to met4 told the global router that
+met1 is as free as met3. It is not: the rails take two of eight tracks a
+row, the flops' met1 obstructions 19% of the rest over the cells (weighted
+by route-5's cell mix, from the kit's LEF), and each of about 0.8 pins per
+um of row lands an mcon pad on met1. ``flow/global_route.tcl`` now gives
+met1 0.41, met2 0.26 and met3 and met4 0.20, derived in the script. The
+placer keeps the flat 0.2, because it inflates its cells by the
+adjustments too. On route-5's own clock-tree database (grt-c1) the same
+routes then show 175,995 tracks of overflow instead of 111,517, so the
+figures below are harder than route-5's.
+
+Scan chain order
+----------------
+
+``make wire-demand`` splits the wire by net, and a net that also feeds a
+scan input carried on average 52 um more than without that pin: scan added
+1.36 m to 9.68 m (grt-e3). The stitch sorted its strands first by their
+20 um band and then by x, and since Tcl's lsort is stable the last sort
+led. Each chain therefore went along x within its slice of the die and
+jumped the whole die height at nearly every flop. Stitched before the main
+placement, these chains pulled the flops apart. The engine's alpha store
+chain of bit 5, for example, hopped 150 to 180 um between neighbouring
+entries.
+
+The stitch now runs after the main global placement (``PRE_RESIZE_TCL``,
+ahead of the reset tree) and sorts by band last. The placed wire fell from
+9.68 to 6.88 m and the overflow from 226,105 to 43,300 tracks (grt-s1).
+With that, timing-driven placement no longer spreads the engines over the
+die as it did in floorplan-2: it took the overflow to 7,575 tracks and the
+routed wire to 8.54 m, and the setup miss at global routing after repair
+from -2.11 to -0.75 ns (grt-t1). ``GPL_TIMING_DRIVEN`` is 1 again.
+
+.. code-block:: text
+
+   grt-e3 (chains before placement)  placed half-perimeter 9.68 m, scan pins add 1.36 m
+   grt-s1 (stitched after placement) placed half-perimeter 6.88 m
+   grt-t1 (and timing-driven)         global placement 4.72 m, routed 8.54 m, overflow 7,575
+
+Engine window storage
+---------------------
+
+The engines' delay line and alpha store are now register chains that
+reverse each window period (commit 1a0b753). On the full design the
+storage's own wire changed little, because the placer had already laid the
+old multiplexer trees out tightly: engine 1 carried 0.97 m before and 0.90 m
+after, and the storage 48% of it either way. Against the old engines with
+the same scan and placement settings (grt-s0) the chains still gave less:
+7.16 against 6.88 m placed, 52,510 against 43,300 tracks of overflow and
+10.09 against 9.94 m routed. They are kept. The change costs 0.051 mm2 of
+cells (90,632 against 86,128 cells at synthesis) and, by the review's
+estimate, about 14 mW while decoding. The review of the change is in
+doc/design_review.rst (WS1 to WS14).
+
+Hard-decision buffer
+--------------------
+
+A version of the hard-decision buffer as one ring of words per engine
+(commit 1c7deeb) was placed with the chained engines (grt-h1). Its own wire
+rose from 0.28 to 0.44 m, the overflow from 7,575 to 30,606 tracks and the
+setup miss at global routing after repair to -5.2 ns. Each ring's move
+enable reaches 640 registers, and the folded rings span the unit. The
+buffer went back to its addressed words (commit 2c2af94). This is one
+comparison, and placement moves a good deal from one netlist to the next,
+but the unit's own wire points the same way.
+
+Channel blockages
+-----------------
+
+With the estimator changes in (grt-i2), the overflow was 39,429 tracks, in
+the end strips, the stack gaps, the north row's middle gap and at the
+uplink's west pins. The placer filled the narrow channels between the
+macros with engine logic at its target density. ``flow/channel_blockages.tcl``
+sets partial blockages of 40% over every channel under 150 um during the
+main global placement only, since the detailed placer takes them as hard
+for the fixed taps and macro registers in them. The overflow fell to
+30,747 tracks (grt-i3).
+
+Cell growth
+-----------
+
+``make cell-growth`` reads the cells of each saved stage and sorts what the
+steps add by the names they give their cells. On route-5 the placed cells
+grew by 0.359 mm2 (28%) from global placement to global routing:
+
+.. code-block:: text
+
+   slew, capacitance and fanout repair     +0.115 mm2  (15,319 buffers at the first repair)
+   setup repair, buffers                   +0.136 mm2
+   setup repair, rebuilt logic             +0.113 mm2
+   resizing                                +0.064 mm2
+   hold repair                             +0.051 mm2
+   clock tree                              +0.028 mm2
+   reset tree                              +0.004 mm2
+   cells taken out                         -0.151 mm2
+
+Every kind answers a limit: the 0.75 ns slew at ss, setup, hold and the
+trees. The repair's cures against switching neighbours, which no limit asks
+for, touched 39 to 104 nets a stage (RSZ-9970), too few to matter. The
+largest item, the setup repair at placement, followed from a placed miss
+of 2.6 ns before repair, most of it in the engines' alpha store enables;
+with the scan order mended that start is -1.1 to -2.4 ns.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed half-perimeter
+     - Overflow (tracks)
+     - Routed wire
+     - Setup after repair at global routing
+   * - grt-c1
+     - route-5's tree, calibrated layers
+     - 9.36 m
+     - 175,995
+     - 13.04 m
+     - -1.28 ns
+   * - grt-e3
+     - chained engines
+     - 9.68 m
+     - 226,105
+     - 13.80 m
+     - -1.61 ns
+   * - grt-s0
+     - old engines, stitch after placement
+     - 7.16 m
+     - 52,510
+     - 10.09 m
+     - not judged
+   * - grt-s1
+     - chained engines, stitch after placement
+     - 6.88 m
+     - 43,300
+     - 9.94 m
+     - -2.11 ns
+   * - grt-t1
+     - and timing-driven placement
+     - 5.72 m
+     - 7,575
+     - 8.54 m
+     - -0.75 ns
+   * - grt-h1
+     - and the buffer as rings
+     - 6.82 m
+     - 30,606
+     - 9.75 m
+     - -5.17 ns
+   * - grt-i2
+     - addressed buffer, estimator changes
+     - 6.86 m
+     - 39,429
+     - 9.73 m
+     - -0.46 ns
+   * - grt-i3
+     - and channel blockages
+     - 6.66 m
+     - 30,747
+     - 9.48 m
+     - -0.94 ns
+
+Placed half-perimeter is summed over the placed DEF's nets; the other
+figures come from the global router's final report and the repair tables
+of the flow's logs.
