@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -47,18 +48,30 @@ def build(out):
     return out / "obj" / "bench"
 
 
+# Lines that the simulator prints itself after $finish
+SIMULATOR_REPORT = re.compile(r"^- (\S+:\d+: Verilog \$finish|S i m u l a t i o n   R e p o r t|Verilator: )")
+FAILURE_MARKS = ("BENCH FAIL", "%Error", "%Fatal", "Assertion failed", "Aborting")
+
+
 def run(binary, name, plusargs, out, period_ns):
-    """True when the run ends with BENCH PASS and holds no failure."""
+    """True when the bench's own last line is BENCH PASS and no line anywhere shows a failure."""
     command = [str(binary), f"+test={name}"] + plusargs.split() + [f"+period_ns={period_ns}"]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
-    text = result.stdout + result.stderr
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
+        text = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as timeout:
+        text = (timeout.stdout or b"").decode(errors="replace") + "\nthe run took longer than 600 s\n"
+        code = None
     (out / f"{name}.log").write_text(text)
-    lines = [line for line in text.splitlines() if line.strip()]
-    failed = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
-    passed = result.returncode == 0 and lines[-1:] == ["BENCH PASS"] and not failed
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    bench_lines = [line for line in lines if not SIMULATOR_REPORT.match(line)]
+    failed = [line for line in lines if any(mark in line for mark in FAILURE_MARKS)]
+    if code != 0:
+        failed.append(f"exit code {code}")
     for line in failed[:12]:
         print(f"  {line}")
-    return passed
+    return not failed and bench_lines[-1:] == ["BENCH PASS"]
 
 
 def main():
@@ -69,16 +82,27 @@ def main():
                         help="pending list; a case that fails under its row bench-NAME is an open item")
     args = parser.parse_args()
 
+    unknown = sorted(set(args.only or ()) - set(OPEN_CASES))
+    if unknown:
+        print(f"not an open case: {' '.join(unknown)}")
+        return 1
+    listed = pending_keys(args.pending)
+    rows = sorted(key for key in listed if key.startswith("bench-") and key[len("bench-"):] not in OPEN_CASES)
+    if rows:
+        print(f"pending rows without an open case: {' '.join(rows)}")
+        return 1
+    cases = {name: plusargs for name, plusargs in OPEN_CASES.items() if not args.only or name in args.only}
+    if not cases:
+        print("open cases: none to run")
+        return 0
+
     out = pathlib.Path(os.path.realpath(args.out))
     out.mkdir(parents=True, exist_ok=True)
     period_ns = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
     binary = build(out)
-    listed = pending_keys(args.pending)
     unlisted = []
     stale = []
-    for name, plusargs in OPEN_CASES.items():
-        if args.only and name not in args.only:
-            continue
+    for name, plusargs in cases.items():
         passed = run(binary, name, plusargs, out, period_ns)
         key = f"bench-{name}"
         if not passed and key not in listed:
