@@ -179,8 +179,8 @@ Three changes made after the reviews above went through the same kind of review,
      - A process is held while the other's attempt and output run, and its next subframe waits in the RE buffer. The gap counter ran from one processing start to the next, so the wait shortened the measured gap. A pause of 20 subframes in reception could then pass without a restart and leave the filters on a phase that is wrong by the missed multiple of 20 subframes.
      - Moderate
      - The gap runs from arrival to arrival. The RE input stamps every subframe that it takes with the 1024-cycle boundaries since the previous one, the estimator adds the stamps of the subframes it drops and compares the sum with its own stamp added against ``GAP_LIMIT``.
-     - The model's self-test ``gap_by_arrival``, which fails when a dropped subframe ends the gap. The front-end bench against the model with process 0 held for 20,000 cycles after job 6 and a pause of 12,000 cycles before subframe 7, under a ``GAP_LIMIT`` of 10 (``--subframes 14 --hold 6 --gap-in 7``): no mismatch, where the RTL before the change missed the restart (9 mismatches). The front-end unit test of a pause past the limit and its counterpart below it.
+     - The model's self-test ``gap_by_arrival``, which fails when a dropped subframe ends the gap. The front-end bench against the model with process 0 held for 20,000 cycles after job 6 and a pause of 12,000 cycles before subframe 7, under a ``GAP_LIMIT`` of 10 (``--subframes 14 --hold 6 --gap-in 7``): no mismatch, where the RTL before the change missed the restart (9 mismatches). The front-end unit test of a pause past the limit and its counterpart below it. The testbench run ``test=second_review`` with a subframe arriving 16 units after one that waited 12,000 cycles in the RE buffer, under a ``GAP_LIMIT`` of 8, on a turned channel that only a restart decodes.
 
 The reader found sound: every engine's access in the interleaved half goes to a different bank in every cycle and the backward stepper reproduces the interleaver at every step and window edge; extrinsic reads and delayed writes never meet on one word; the cycle budget at P = 1, 2 and 4 (10,970, 20,570 and 39,770 cycles); the early end of an attempt loses nothing that a later step needs; and the loop in normal operation at 0 and 50 Hz with subframes 0, 5 and 9 skipped, restarts, the 16-bit angle wrap and saturation.
 
-The reader also left two weaknesses open, the false lock of the step at wide spacing and the gap counter that ran from processing starts. Each got a test that failed on the design of that time (``make estimator`` found 3 of 16 runs at 0 Hz, 0 dB and one subframe in ten settled at a step 460 off; the testbench case ``gap_wait`` missed the restart after a wait of 12,000 cycles in the RE buffer). Both were then fixed in the model, the RTL and the plan, and are listed as AR7 and AR8.
+The reader also left two weaknesses open, the false lock of the step at wide spacing and the gap counter that ran from processing starts. Each got a test that failed on the design of that time (``make estimator`` found 3 of 16 runs at 0 Hz, 0 dB and one subframe in ten settled at a step 460 off; the testbench case of a subframe arriving 16 units after one that waited 12,000 cycles in the RE buffer missed the restart). Both were then fixed in the model, the RTL and the plan, and are listed as AR7 and AR8.

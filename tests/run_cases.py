@@ -11,12 +11,10 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
-# Cases of tests/cases that fail on the present design. Each stays here, under
-# its row bench-NAME in signoff/pending, until it passes and joins the runs of
-# design.json.
-OPEN_CASES = {
-    "gap_wait": "+seed=13",
-}
+# Cases of tests/cases that fail on the present design, with their plusargs.
+# Each stays here, under its row bench-NAME in signoff/pending, until it
+# passes and joins the runs of design.json.
+OPEN_CASES = {}
 
 MODELS = [
     ROOT / "tests" / "unit" / "frontend" / "clock_gate_cell.sv",
