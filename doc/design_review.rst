@@ -174,12 +174,12 @@ Three changes made after the reviews above went through the same kind of review,
      - One NPDSCH subframe per frame at 0 Hz and 0 dB. A step 468 off (about 100 Hz) turns theta by whole turns between subframes ten apart, so the error e cannot see it, and the loop holds it against the slot angle filter, whose weight is 1/256. Runs that start on that branch from the noisy first slot angles stay there, with the symbol phases tilted by up to 23 degrees (13 of 128 model runs at d = 10, 36 of 128 at d = 20 and 50 Hz, 17 of 128 at d = 5 and -5 dB).
      - Moderate
      - A second filter follows the slot angle without the loop's corrections. While d repeats, the step moves by whole turns of theta, ``round(2^23 / d)`` in slot angle units, to the branch nearest that mean. No run locks off at any point of the plan's table, and none got worse.
-     - The model's estimator study: its short check in ``make model`` (d = 10 at 0 Hz and d = 20 at 50 Hz, 0 dB, seeds 0 to 15) fails without the branch choice, and its long record gives 128 runs at every point. The front-end bench against the model at d = 10, 0 Hz, 0 dB and at d = 20, 50 Hz, 0 dB, 120 subframes (seeds 0 to 2 and 1, 2, 7): no mismatch, worst phase error from subframe 60 on 24 to 38 degrees against 45 to 71 degrees before.
+     - The model's estimator study: its short check in ``make model`` (d = 10 at 0 Hz and d = 20 at 50 Hz, 0 dB, seeds 0 to 15) fails without the branch choice, and its long record gives 128 runs at every point. The front-end bench against the model at d = 10, 0 Hz, 0 dB and at d = 20, 50 Hz, 0 dB, 120 subframes (seeds 0 to 2 and 1, 2, 7): no mismatch, worst phase error from subframe 60 on 24 to 38 degrees against 45 to 71 degrees before. ``make estimator`` at d = 10 and 0 dB, 16 runs each at 0 and 50 Hz: none off the true step. The testbench run ``test=second_review`` with 28 subframes at d = 10, 0 dB and 50 Hz, in which the step moves to a branch both ways.
    * - AR8
      - A process is held while the other's attempt and output run, and its next subframe waits in the RE buffer. The gap counter ran from one processing start to the next, so the wait shortened the measured gap. A pause of 20 subframes in reception could then pass without a restart and leave the filters on a phase that is wrong by the missed multiple of 20 subframes.
      - Moderate
      - The gap runs from arrival to arrival. The RE input stamps every subframe that it takes with the 1024-cycle boundaries since the previous one, the estimator adds the stamps of the subframes it drops and compares the sum with its own stamp added against ``GAP_LIMIT``.
-     - The model's self-test ``gap_by_arrival``, which fails when a dropped subframe ends the gap. The front-end bench against the model with process 0 held for 20,000 cycles after job 6 and a pause of 12,000 cycles before subframe 7, under a ``GAP_LIMIT`` of 10 (``--subframes 14 --hold 6 --gap-in 7``): no mismatch, where the RTL before the change missed the restart (9 mismatches). The front-end unit test of a pause past the limit and its counterpart below it. The testbench run ``test=second_review`` with a subframe arriving 16 units after one that waited 12,000 cycles in the RE buffer, under a ``GAP_LIMIT`` of 8, on a turned channel that only a restart decodes.
+     - The model's self-test ``gap_by_arrival``, which fails when a dropped subframe ends the gap. The front-end bench against the model with process 0 held for 20,000 cycles after job 6 and a pause of 12,000 cycles before subframe 7, under a ``GAP_LIMIT`` of 10 (``--subframes 14 --hold 6 --gap-in 7``): no mismatch, where the RTL before the change missed the restart (9 mismatches). The front-end unit test of a pause past the limit and its counterpart below it. The testbench run ``test=second_review`` with a subframe arriving 16 units after one that waited 12,000 cycles in the RE buffer, under a ``GAP_LIMIT`` of 8, on a turned channel that only a restart decodes. The same run with gaps of 6 or 7 units and of 9 or 10 units under a ``GAP_LIMIT`` of 10, each before a subframe at 0 dB that passes only with the filters kept, and of 11 or 12 units before a turned channel.
 
 The reader found sound: every engine's access in the interleaved half goes to a different bank in every cycle and the backward stepper reproduces the interleaver at every step and window edge; extrinsic reads and delayed writes never meet on one word; the cycle budget at P = 1, 2 and 4 (10,970, 20,570 and 39,770 cycles); the early end of an attempt loses nothing that a later step needs; and the loop in normal operation at 0 and 50 Hz with subframes 0, 5 and 9 skipped, restarts, the 16-bit angle wrap and saturation.
 

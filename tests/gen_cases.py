@@ -847,8 +847,8 @@ def case_stall(engines):
 
 
 def case_second_review(engines):
-    """All-zero REs, reception gaps beyond GAP_LIMIT, also after a wait in the RE buffer, and a process that
-    passed."""
+    """All-zero REs, reception gaps beyond GAP_LIMIT (also after a wait in the RE buffer) and below it, a process
+    that passed, and the branch choice of the phase step at one subframe in ten, 0 dB and 50 Hz."""
     s = Script("second_review", engines)
     rng = np.random.default_rng(1010)
     gset = nm.GlobalSet(cell_id=12, early_stop=1, max_iterations=4)
@@ -910,6 +910,8 @@ def case_second_review(engines):
     require(len(s.receiver.statuses) - first == 1, "one attempt, then the repetitions are ignored")
 
     gap_after_wait(s)
+    gaps_near_limit(s)
+    branch_choice(s)
     s.status_check(0)
     s.status_check(1)
     return s
@@ -961,6 +963,77 @@ def gap_after_wait(s):
     status = s.subframe(late)
     s.wait_done()
     require(status.crc_ok, "the block after the gap must pass with the restart")
+
+
+def gaps_near_limit(s):
+    """Gaps of about 0.6 of GAP_LIMIT and just below it keep the filters, and one just above it restarts them."""
+    rng = np.random.default_rng(1414)
+    gset = nm.GlobalSet(cell_id=12, early_stop=1, max_iterations=4, gap_limit=10)
+    pset = nm.process_set(40, n_sf=1, m_rep=1, rnti=0x00AA)
+    link = Link(gset, nm.Channel(h0=0.9, h1=0.3j, snr_db=0.0), rng)
+    turned = Link(gset, nm.Channel(h0=-0.9, h1=-0.3j, snr_db=25.0), rng)
+    s.writes(nm.register_writes(gset, {0: pset, 1: pset}))
+
+    # Filters restarted and settled on eight subframes
+    stream = []
+    for slot in range(1, 9):
+        stream += send(link, pset, slot % 2, [slot])[0]
+    stream[0].gap = True
+    s.idle(15000)
+    s.subframes(stream, background=True)
+
+    # An idle time starts once the last subframe has arrived, so the next one arrives the idle time plus 168
+    # cycles later. At 0 dB a K = 40 block is near its decoding threshold, so each subframe is drawn until it
+    # passes with the filters kept and fails after a restart.
+    for slot, idle, units in ((9, 6130, "6 or 7"), (10, 9770, "9 or 10")):
+        for _ in range(20):
+            sf = send(link, pset, 1, [slot])[0][0]
+            kept, restarted = outcomes(s, sf)
+            if kept.crc_ok and not restarted.crc_ok:
+                break
+        require(kept.crc_ok and not restarted.crc_ok,
+                f"no subframe {units} units after the last passes only with the filters kept")
+        s.idle(idle)
+        s.subframe(sf)
+
+    # 11 or 12 units restart the filters, and only the restart decodes the turned channel
+    sf = send(turned, pset, 0, [11])[0][0]
+    sf.gap = True
+    kept, restarted = outcomes(s, sf)
+    require(restarted.crc_ok and not kept.crc_ok, "the turned channel must pass only after a restart")
+    s.idle(11400)
+    s.subframe(sf)
+    s.wait_done()
+
+
+def branch_choice(s):
+    """One NPDSCH subframe in ten at 0 dB and 50 Hz, where the branch choice moves the step by whole turns of
+    theta both ways."""
+    rng = np.random.default_rng(76)
+    gset = nm.GlobalSet(cell_id=12, early_stop=1, max_iterations=4, gap_limit=10)
+    pset = nm.process_set(40, n_sf=1, m_rep=1, rnti=0x00AA)
+    link = Link(gset, nm.Channel(h0=1.0, h1=np.exp(-2.0j), frequency_offset_hz=50.0, initial_phase=0.7,
+                                 snr_db=0.0), rng)
+    stream = []
+    for index in range(28):
+        stream += send(link, pset, index % 2, [1 + 10 * index])[0]
+    stream[0].gap = True
+    s.idle(15000)
+    moves = []
+    choose = nm_frontend._nearest_branch
+
+    def recorded(slot_angle, slot_mean, elapsed, last_elapsed):
+        chosen = choose(slot_angle, slot_mean, elapsed, last_elapsed)
+        moves.append(np.sign(chosen - slot_angle))
+        return chosen
+
+    nm_frontend._nearest_branch = recorded
+    try:
+        s.subframes(stream, background=True)
+    finally:
+        nm_frontend._nearest_branch = choose
+    s.wait_done()
+    require(-1 in moves and 1 in moves, f"the step must move to a branch both ways: {moves}")
 
 
 def case_margins(engines):
