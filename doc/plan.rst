@@ -546,7 +546,7 @@ Almost all of the logic sits in one band between two rows of soft banks. The mac
 * Process 1's banks form the mirrored row (MX) along the south edge. The strip between them and the south edge holds their port-1 registers, the output unit and the status logic.
 * The extrinsic banks stand in two stacks at the west and east ends of the band, banks 0 and 1 in the west one and 3 over 2 in the east one, with 45 um to the die edge for their side pins. In each stack the two banks turn their port-0 faces towards a 40 um gap between them. Engines 0 and 1 lie in the western half of the band and engines 2 and 3 in the eastern half.
 * A corridor of about 80 um runs between the tops of the stacks and the north row. At the ends it carries the uplink bus from its west pins and to its east pins, with one register stage near each end. Cells may be placed in the corridor.
-* The RE buffer stands alone at the centre, 150 um below the north row's middle gap, through which the RE input arrives. It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
+* The RE buffer stands alone at the centre, 250 um below the north row's middle gap, through which the RE input arrives. At 150 um the RE input and the combiner's read-modify-write shared that channel with the uplink corridor and overflowed it (run record "Route-6"). It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
 
 The first floorplan had the RE buffer and the extrinsic banks in one band across the middle, which left 527 um of the die's width to the 5,800 nets that crossed it, and could not be routed (run record "Second floorplan and wire-length placement").
 
@@ -571,6 +571,10 @@ The core reset reaches 1,845 asynchronous reset and set pins from the synchroniz
 The core_clk root is at the north edge. Its trunk runs south through the middle gap of the north row on met4, east and west on met3, and south on met4 to the leaf buffers. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip, and keeps to the same layers and widths.
 
 The power grid has met1 rails along the rows, met4 straps and met5 straps over the whole die. Each supply has a 1.6 um met4 strap every 25.76 um and a 1.6 um met5 strap every 27.2 um. At that met4 pitch each 28 um piece of row between two row macros holds a whole strap of each supply. The SRAMs' met4 supply bars join the met5 straps through a macro grid. The grid must hold the static drop to 3% on each rail, taking each 512x32 macro at 3 mW and each 1024x8 at 2 mW, 35 mW for the 13 macros, with the power of the logic from the activity of the workload run of the testbench. A first static analysis on a placed design, with the default switching activity (0.29 W in all) and every met5 strap as a source, gave a worst drop of 4.2 mV on VDD and 4.0 mV on VSS, about 0.26% of 1.60 V (run record "Static drop of the first grid"). That figure is an estimate, because the real bumps and the workload's activity were not used and sign-off's drop check has not been run.
+
+The uplink pins stand in bit order from the south, valid last, three met3 tracks (2.04 um) apart, so the window of 129 pins on each side reaches about 170 um below the corridor beside the upper extrinsic bank. Packed one track apart, the pins, their buffers and the first stage crowded the first 60 um from the edge with more nets than tracks.
+
+Global placement is timing-driven and leaves the narrow channels, those under 150 um between macros or between a macro and the die edge, at 40% density, so that engine logic does not fill the end strips, gaps and strips whose mouths the wires must pass. The scan chains are stitched after the main global placement, by the places it gives, so that they pull no flop. The global router takes from each layer what the cells use of it (met1 0.41, met2 0.26, met3 and met4 0.20), derived in the layout script, so that its overflow foretells what detailed routing can finish.
 
 Because the rows leave the logic between them, the project's floorplan check reports the placed cell density of each horizontal band (north strip, north row with its gaps, corridor, middle, south row and south strip) over the rows that the band holds, and no band may exceed 65% at global placement. The same check holds pin sides, macro orientations, keep-outs, scan chains, routing layers and utilization to this plan.
 

@@ -31,6 +31,25 @@ set_io_pin_constraint -region bottom:[expr {$middle - 150}]-[expr {$middle + 150
 set_io_pin_constraint -region bottom:600-[expr {$die_width - 600}] \
   -pin_names {scan_in[*] scan_out[*] scan_en test_mode}
 
-# West and east: the uplink bus at the corridor
-set_io_pin_constraint -region left:$corridor_low-$corridor_high -pin_names {ul_in_data[*] ul_in_valid}
-set_io_pin_constraint -region right:$corridor_low-$corridor_high -pin_names {ul_out_data[*] ul_out_valid}
+# West and east: the uplink bus, in bit order from the south with valid
+# last, three met3 tracks apart. Packed one track apart at the corridor,
+# the pins, their buffers and the first stage left more nets than tracks
+# in the first 60 um from the edge, where most of the router's violations
+# of route-6 stood (runs/route_6.rst). The window reaches down beside the
+# upper extrinsic bank's end strip.
+set uplink_pitch [expr {3 * 0.68}]
+set bits {}
+foreach port [$block getBTerms] {
+  if {[regexp {^ul_in_data\[(\d+)\]$} [$port getName] -> bit]} { lappend bits $bit }
+}
+set uplink_pins {}
+foreach bit [lsort -integer $bits] {
+  lappend uplink_pins "ul_in_data\[$bit\]" "ul_out_data\[$bit\]"
+}
+lappend uplink_pins ul_in_valid ul_out_valid
+set y [expr {$corridor_high - [llength $uplink_pins] / 2 * $uplink_pitch}]
+foreach {west east} $uplink_pins {
+  place_pin -pin_name $west -layer met3 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $east -layer met3 -location [list $die_width $y] -force_to_die_boundary
+  set y [expr {$y + $uplink_pitch}]
+}

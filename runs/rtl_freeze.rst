@@ -1,6 +1,45 @@
 RTL freeze and outline
 ======================
 
+The RTL is frozen again at the sources of commit 2c2af94, on the same
+outline. Four changes came in after the first freeze at commit 8a10201,
+each with its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commits
+     - Reason
+   * - The engine's delay line and alpha store as register chains that
+       reverse each window period
+     - 1a0b753, 43885b9
+     - route-5's wire demand report (runs/route_5.rst, "Where the overflow
+       comes from"); on the full design it gave 43,300 against 52,510
+       tracks of overflow (runs/route_6.rst), reviewed as WS1 to WS14
+   * - The estimator's step moved by whole turns towards a slot-angle mean
+       while the subframe distance repeats
+     - 5f3217b, c4ba042
+     - review finding AR7 and the failing model test ``make estimator``
+       (3 of 16 runs at 0 Hz, 0 dB and one subframe in ten settled a whole
+       turn off)
+   * - The reception gap measured from arrival to arrival
+     - 139af8b
+     - review finding AR8 and the failing testbench case ``gap_wait``
+   * - The hard-decision buffer as rings of words per engine, then back to
+       its addressed words
+     - 1c7deeb, 2c2af94
+     - route-5's wire demand report; taken back because its own wire and
+       the overflow rose (runs/route_6.rst)
+
+Synthesis at ENGINES = 4 now gives 91,073 cells with 26,465 registers and
+1.135 mm2 of cells, and 1.302 mm2 after scan substitution. On the frozen
+outline that is 58.6% by the plan's definition below, against the 56% that
+sized it; the outline does not move.
+
+The first freeze
+----------------
+
 The RTL is frozen at the sources of commit 8a10201. The first full pass
 called for no RTL change of its own: its setup misses came from the reset
 constraints and from the layout, and both were fixed outside the RTL. The
