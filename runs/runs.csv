@@ -26,3 +26,19 @@ grt-e2,global route,4,3116 x 1948,86128,-2.04,,-0.11,109807,,1.604,route_5.rst
 place-p1,global placement,4,3116 x 1948,86128,,,,,,,route_5.rst
 grt-y1,detailed route (stopped),4,3116 x 1948,86128,,,,249955,533585,,route_5.rst
 route-5,detailed route (stopped),4,3116 x 1948,86128,-0.941,-205.9,0.090,111517,462058,1.637,route_5.rst
+fp3-base,global route,4,3116 x 1948,86128,-1.02,-385.4,,111517,,1.635,floorplan_3.rst
+fp3-base-shift,global route,4,3116 x 1948,86128,-1.41,-808.8,,102858,,1.635,floorplan_3.rst
+fp3-keepout10,global route,4,3116 x 1948,86128,-1.13,-469.4,,124516,,1.620,floorplan_3.rst
+fp3-strip2,placement (failed),4,3116 x 1948,86128,,,,,,,floorplan_3.rst
+fp3-end14,placement (failed),4,3116 x 1948,86128,,,,,,,floorplan_3.rst
+fp3-sizes,global route,4,3116 x 1948,86128,-1.91,-1214.5,,113080,,1.651,floorplan_3.rst
+fp3-re94,global route,4,3116 x 1948,86128,-1.66,-834.3,,100407,,1.621,floorplan_3.rst
+fp3-re122,global route,4,3116 x 1948,86128,-3.44,-1118.1,,91666,,1.643,floorplan_3.rst
+fp3-re122-shift,global route,4,3116 x 1948,86128,-1.54,-666.8,,97745,,1.601,floorplan_3.rst
+fp3-re129,global route,4,3116 x 1948,86128,-1.17,-467.2,,76315,,1.617,floorplan_3.rst
+fp3-re129-shift,global route,4,3116 x 1948,86128,-1.86,-870.2,,93924,,1.623,floorplan_3.rst
+fp3-re136,global route,4,3116 x 1948,86128,-1.69,-755.4,,102918,,1.605,floorplan_3.rst
+fp3-re136-shift,global route,4,3116 x 1948,86128,-2.01,-1069.6,,93087,,1.628,floorplan_3.rst
+fp3-re-south,global route,4,3116 x 1948,86128,-2.19,-783.5,,117767,,1.633,floorplan_3.rst
+fp3-gap-soft,placement (failed),4,3116 x 1948,86128,,,,,,,floorplan_3.rst
+fp3-macro-row,global route,4,3116 x 1948,86128,-1.29,-622.9,,163954,,1.632,floorplan_3.rst
