@@ -161,3 +161,16 @@ beyond that range, and hold was not judged at global routing. No detailed
 route, sign-off run, equivalence check or layout findings were run on the
 new floorplan. Keep-outs narrower only on the faces towards the die edge
 were not tried, because the tap step takes one halo for all faces.
+
+Not adopted
+-----------
+
+These trials ran on the flow of route-5, whose scan chains were stitched
+before the main placement in the wrong order (runs/route_6.rst). Once that
+was mended, the middle band no longer held the overflow, and the floorplan
+of route-6 moved the RE buffer 250 um below the north row instead and kept
+the corridor and the stack gap, whose port-0 faces need the gap's width.
+The sizes of fp3-re129 (commit 94f2915, kept under the tag
+``trial-floorplan-3``) were therefore not taken into the flow. The
+findings that the keep-outs stay at 15 um and that the strips and end
+strips are at their least stand.
