@@ -94,6 +94,42 @@ main global placement only, since the detailed placer takes them as hard
 for the fixed taps and macro registers in them. The overflow fell to
 30,747 tracks (grt-i3).
 
+Detailed routing of grt-i3
+--------------------------
+
+The first detailed route of this round (route-i3, 20 minutes at eight
+threads) ended with 14,587 violations after 15 rounds, against 462,058 in
+route-5, and with one open on li1, so the flow stopped with "Design has
+unrouted nets". Most of the violations stood at the uplink's west pins:
+
+.. code-block:: text
+
+   573 at ( 39.67 1482.33 ) - ( 58.42 1500.47 ): more nets than tracks
+   492 at ( 27.07 1476.19 ) - ( 41.83 1499.88 ): more nets than tracks
+   330 at ( 27.07 1489.72 ) - ( 41.70 1514.01 ): more nets than tracks
+
+RE buffer, density and the uplink pins
+--------------------------------------
+
+Three further changes followed from the congestion report, which the
+script ranks by 150 um squares with the nets in them:
+
+* The RE buffer moved from 150 to 250 um below the north row (grt-r1). The
+  RE input and the combiner's read-modify-write no longer share one
+  channel with the corridor, and the overflow fell from 30,747 to 23,869.
+* The placement density addition fell from 0.35 to 0.20 and 0.10 (grt-d20,
+  grt-d10), 15,565 and 11,688 tracks. Packing had been asked for by the
+  long wires that the scan chains caused. Lowering the south gap to widen
+  the corridor (grt-g22) gained nothing, and the edge strips cannot shrink,
+  since the port-1 registers of the soft banks then find no site.
+* The uplink pins stood one met3 track apart, 129 in 88 um, with their
+  input buffers and first stage packed behind them. The pins script now
+  places them in bit order three tracks apart, so that the window reaches
+  down beside the upper extrinsic bank. The global overflow moved little
+  (14,274 at 0.20, grt-p20), but the detailed router's count at the same
+  stage fell by half: 2,248 against 5,241 after six rounds (grt-d10
+  without, route-p10 with).
+
 Cell growth
 -----------
 

@@ -42,3 +42,16 @@ fp3-re136-shift,global route,4,3116 x 1948,86128,-2.01,-1069.6,,93087,,1.628,flo
 fp3-re-south,global route,4,3116 x 1948,86128,-2.19,-783.5,,117767,,1.633,floorplan_3.rst
 fp3-gap-soft,placement (failed),4,3116 x 1948,86128,,,,,,,floorplan_3.rst
 fp3-macro-row,global route,4,3116 x 1948,86128,-1.29,-622.9,,163954,,1.632,floorplan_3.rst
+grt-c1,global route,4,3116 x 1948,86128,-1.28,,,175995,,,route_6.rst
+grt-e3,global route,4,3116 x 1948,90632,-1.61,-914.2,,226105,,,route_6.rst
+grt-s0,global route,4,3116 x 1948,86128,,,,52510,,,route_6.rst
+grt-s1,global route,4,3116 x 1948,90632,-2.11,-818.6,,43300,,,route_6.rst
+grt-t1,global route,4,3116 x 1948,90632,-0.75,-43.6,,7575,,,route_6.rst
+grt-h1,global route,4,3116 x 1948,92397,-5.17,-2095.6,,30606,,,route_6.rst
+grt-i2,global route,4,3116 x 1948,91073,-0.46,-2.9,,39429,,,route_6.rst
+route-i3,detailed route (stopped),4,3116 x 1948,91073,-0.94,-127.7,,30747,14587,,route_6.rst
+grt-r1,global route,4,3116 x 1948,91073,-1.49,-196.6,,23869,,,route_6.rst
+grt-g22,global route,4,3116 x 1948,91073,-2.57,-683.1,,16684,,,route_6.rst
+grt-d20,global route,4,3116 x 1948,91073,-2.16,-219.3,,15565,,,route_6.rst
+grt-d10,detailed route (stopped),4,3116 x 1948,91073,-0.28,-3.5,,11782,5241,,route_6.rst
+grt-p20,global route,4,3116 x 1948,91073,-1.20,-88.4,,14274,,,route_6.rst
