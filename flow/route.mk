@@ -149,10 +149,11 @@ routed-checks: $(ROUTED_NETLIST)
 # Whole sign-off from a clean checkout: the layout to GDS, the command in
 # both modes, and the project's own checks beside it. Every step runs, and
 # the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--record writes the figures of the run to runs/signoff.csv
 signoff:
 	$(MAKE) gds
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j 8 || status=1; \
 	$(MAKE) trunks || status=1; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) layout-findings || status=1; \
