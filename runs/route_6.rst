@@ -130,6 +130,38 @@ script ranks by 150 um squares with the nets in them:
   stage fell by half: 2,248 against 5,241 after six rounds (grt-d10
   without, route-p10 with).
 
+The hard-decision buffer
+------------------------
+
+With the pins spread, the detailed route of that placement (route-p10)
+stopped after seven rounds with 680 violations, which the router said
+stand at obstructions and pins and do not move. 450 of them lay in the nets
+of the hard-decision buffer's words and read multiplexer, east of the lower
+west extrinsic bank, where the placer had packed the unit's 2,900
+registers and their multiplexer to its target density:
+
+.. code-block:: text
+
+   (500, 600) 205   (500, 500) 109   (500, 700) 45   (700, 400) 37   (600, 500) 29
+   (0, 1400) 192    (0, 1500) 20     violations by 100 um square, route-p10
+
+Two sites of padding on each side of the unit's cells at global placement
+took the unit's hotspot out of the congestion report (grt-q1, 18,293 tracks
+of overflow in all, most of it now west in the corridor), and the detailed
+route then ended clean after eight rounds in 131 s (route-q1):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 307.
+   [INFO DRT-9993] 300 violations give way slowly: the die is routed as a hard one from here.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report of route-q1 reads setup at -1.57 ns on 208 ends
+(TNS -41 ns) in the estimator's CORDIC, recovery at -0.18 ns on an
+extrinsic bank's select register, 147 slew and 61 capacitance violations
+and no hold violation. Those are the next work, on the routed database.
+
 Cell growth
 -----------
 

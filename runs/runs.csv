@@ -55,3 +55,6 @@ grt-g22,global route,4,3116 x 1948,91073,-2.57,-683.1,,16684,,,route_6.rst
 grt-d20,global route,4,3116 x 1948,91073,-2.16,-219.3,,15565,,,route_6.rst
 grt-d10,detailed route (stopped),4,3116 x 1948,91073,-0.28,-3.5,,11782,5241,,route_6.rst
 grt-p20,global route,4,3116 x 1948,91073,-1.20,-88.4,,14274,,,route_6.rst
+grt-p10,global route,4,3116 x 1948,91073,-1.11,-156.8,,15376,,,route_6.rst
+route-p10,detailed route (stopped),4,3116 x 1948,91073,,,,15376,680,,route_6.rst
+route-q1,detailed route,4,3116 x 1948,91073,-1.57,-41.0,,18293,0,,route_6.rst
