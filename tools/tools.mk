@@ -12,6 +12,10 @@ SRAM_LIB_DIR  := build/flow/lib
 
 # The layout flow runs on laypnr in place of openroad
 export OPENROAD_EXE := $(LAYPNR)
+
+# ECO stage of the routed database: the layout tool's own repair on
+# extracted wires, sourced by the flow after detailed routing
+export POST_DETAIL_ROUTE_TCL := $(abspath tools/eco_route.tcl)
 PNR_SHELL := $(LAYPNR) -no_init -exit
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
