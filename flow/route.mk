@@ -42,7 +42,7 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fa
 
 route: $(ROUTE_RESULTS)/5_route.odb
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL)
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics, then the GDS merged with the
