@@ -1,9 +1,9 @@
 Denovo-NRX integration notes
 ============================
 
-Denovo-NRX is the NB-IoT downlink shared-channel receiver of the modem chip. The modem top takes it as one hard block, ``nrx``, of 3116 x 1948 um on sky130hd. It runs on two clocks, ``core_clk`` at 104 MHz for the receiver and ``ring_clk`` at 25 MHz for its node on the register ring, and it contains 13 SRAM macros and about 86,000 standard cells. It also carries the uplink transmitter's 128-bit sample bus from the west edge to the east edge through two register stages.
+Denovo-NRX is the NB-IoT downlink shared-channel receiver of the modem chip. The modem top takes it as one hard block, ``nrx``, of 3116 x 1948 um on sky130hd. It runs on two clocks, ``core_clk`` at 104 MHz for the receiver and ``ring_clk`` at 25 MHz for its node on the register ring. It contains 13 SRAM macros and 91,073 standard cells at synthesis, which the clock trees and the repairs take to about 122,000 in the routed netlist. It also carries the uplink transmitter's 128-bit sample bus from the west edge to the east edge through two register stages.
 
-The views described here come from the routed layout of route-5 (commit a58611d). That layout does not route cleanly and the block is not signed off, so every figure below is a figure of route-5. The section What is open lists what the top must not rely on yet. The ports' behaviour is specified in the Denovo-NRX interface document, and this note covers what the top needs to place, power, clock and time the block.
+The views described here come from the routed layout of commit a1547e5, route-6, with the RTL frozen at commit 2c2af94. Its detailed route ends with no violation, and an ECO stage after detailed routing repairs setup on the extracted wires. The block is not signed off, so every figure below is a figure of this layout, and the section What is open says what the top must not rely on yet. The ports' behaviour is specified in the Denovo-NRX interface document, and this note covers what the top needs to place, power, clock and time the block.
 
 Outline and pins
 ----------------
@@ -22,18 +22,18 @@ The outline is a rectangle of 3116 x 1948 um with its origin at the lower left c
    * - Register ring, ``ring_clk``, ``ring_rst_n``
      - north
      - met2
-     - 20
-     - 1338.4 to 1348.0
+     - 22
+     - 1458.0 to 1467.6
    * - RE stream, ``core_clk``, ``core_rst_n``
      - north
      - met2
      - 45
-     - 1478.2 to 1563.3
+     - 1478.2 to 1637.8
    * - Decoded blocks and HARQ status
      - south
      - met2
      - 49
-     - 1408.3 to 1430.4
+     - 1685.7 to 1707.8
    * - Scan and test
      - south
      - met2
@@ -43,14 +43,14 @@ The outline is a rectangle of 3116 x 1948 um with its origin at the lower left c
      - west
      - met3
      - 129
-     - 1482.7 to 1569.8
+     - 1307.3 to 1568.4
    * - Uplink bus out
      - east
      - met3
      - 129
-     - 1482.7 to 1569.8
+     - 1307.3 to 1568.4
 
-The pin placer orders the pins freely within each span, so the order changes when the layout is rebuilt. The table of every pin is therefore generated from the hand-off LEF by ``scripts/integration_tables.py`` (``make integration-tables``) and included at the end of this note.
+The uplink pins are placed by ``flow/pins.tcl`` in a fixed order. On each side the data bits stand in bit order from the south, ``ul_in_data[0]`` lowest, with the valid last, and each pin lies three met3 tracks (2.04 um) above the one before. ``ul_in_data[n]`` on the west edge and ``ul_out_data[n]`` on the east edge are at the same height, so the top can run the bus straight across. Within the other spans the pin placer orders the pins freely, and their order can change when the layout is rebuilt. The table of every pin is therefore generated from the hand-off LEF by ``scripts/integration_tables.py`` (``make integration-tables``) and included at the end of this note.
 
 Supply
 ------
@@ -91,9 +91,9 @@ The static drop in the same run was 0.778 mV on VSS (0.043%) and 0.744 mV on VDD
 Clocks
 ------
 
-``core_clk`` enters on the north edge at x = 1493.4 um and ``ring_clk`` at x = 1338.4 um, both on met2. The core_clk tree runs from there down the middle gap of the north macro row and out along the corridor below it. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip.
+``core_clk`` enters on the north edge at x = 1522.8 um and ``ring_clk`` at x = 1467.6 um, both on met2. The core_clk tree runs from there down the middle gap of the north macro row and out along the corridor below it. The ring_clk tree serves only the ring node and the ring side of the crossings in the north strip.
 
-The insertion delays below are taken from each clock pin with a sharp edge at the pin, midway between the early and the late arrival of each sink, and they include the long-life derates. They were written by ``flow/clock_report.tcl`` in ``make handoff`` (commit b3222a4) from the route-5 database, with the layout tool's own timer and extraction. Sign-off's timer reads the mean of the core_clk registers at ss as 4.40 ns with its own extraction and the port drivers of the constraints, where this report reads 4.50 ns.
+The insertion delays below are taken from each clock pin with a sharp edge at the pin, midway between the early and the late arrival of each sink, and they include the long-life derates. They were written by ``flow/clock_report.tcl`` in ``make handoff`` at commit a1547e5 from the route-6 database, with the layout tool's own timer and extraction. They have not been compared with sign-off's timer on this layout. On route-5 sign-off read the mean of the core_clk registers at ss 0.10 ns below this report, because it uses its own extraction and the port drivers of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -108,48 +108,48 @@ The insertion delays below are taken from each clock pin with a sharp edge at th
      - SRAM clock pins, mean and range, ns
    * - core_clk
      - ss
-     - 4.501
-     - 3.722
-     - 5.438
-     - 1.716
-     - 4.391, 3.687 to 5.534
+     - 4.302
+     - 4.086
+     - 4.732
+     - 0.647
+     - 4.292, 4.065 to 4.622
    * - core_clk
      - tt
-     - 2.385
-     - 1.993
-     - 2.828
-     - 0.834
-     - 2.327, 1.967 to 2.872
+     - 2.300
+     - 2.174
+     - 2.519
+     - 0.345
+     - 2.282, 2.160 to 2.446
    * - core_clk
      - ff
-     - 1.534
-     - 1.298
-     - 1.774
-     - 0.476
-     - 1.484, 1.282 to 1.793
+     - 1.498
+     - 1.402
+     - 1.618
+     - 0.216
+     - 1.467, 1.390 to 1.564
    * - ring_clk
      - ss
-     - 0.750
-     - 0.729
-     - 0.762
-     - 0.033
+     - 1.080
+     - 1.070
+     - 1.097
+     - 0.027
      -
    * - ring_clk
      - tt
-     - 0.428
-     - 0.412
-     - 0.435
-     - 0.022
+     - 0.597
+     - 0.576
+     - 0.601
+     - 0.024
      -
    * - ring_clk
      - ff
-     - 0.296
-     - 0.282
-     - 0.300
-     - 0.018
+     - 0.402
+     - 0.377
+     - 0.405
+     - 0.028
      -
 
-core_clk reaches 26,145 registers, 26 SRAM clock pins and 6 clock gates, whose clock pins sit 2.9 ns after the core_clk pin at ss. ring_clk reaches 362 registers. The skew of core_clk is large because the tree spans the whole die. It matters to the top only at the ports, since each port's budget counts from the mean arrival of the block's registers (4.50 ns at ss for core_clk). The top must therefore clock its own registers on each core_clk interface of nrx at that mean, that is, balance its tree to the block's core_clk pin plus the mean insertion delay of the corner. The ring interface is balanced the same way against the ring_clk mean.
+core_clk reaches 26,103 registers, 26 SRAM clock pins and 6 clock gates, whose clock pins sit 2.2 to 3.6 ns after the core_clk pin at ss (2.76 ns on average). ring_clk reaches 362 registers. The core_clk tree spans the whole die, so its skew is larger than a small block's. It matters to the top only at the ports, since each port's budget counts from the mean arrival of the block's registers (4.30 ns at ss for core_clk). The top must therefore clock its own registers on each core_clk interface of nrx at that mean, that is, balance its tree to the block's core_clk pin plus the mean insertion delay of the corner. The ring interface is balanced the same way against the ring_clk mean.
 
 ring_clk is asynchronous to core_clk. Every path between them inside the block crosses through a synchronizer or a held handshake and is bounded by the constraints, so the top must declare the two clocks asynchronous and must not balance one against the other. The Liberty models give each clock's range of insertion delay as its clock tree path arcs.
 
@@ -213,18 +213,18 @@ The specification splits each functional path that crosses the boundary into a s
 
 The Liberty models do not hold these budgets. They describe the block from its pins, with the clock pin as the reference. An input has a setup and a hold time against the rising edge at core_clk or ring_clk, and an output has a clock-to-output delay from that edge. Both include the block's insertion delay, so the top times the block together with its own paths and its own tree. The long-life derates are in the models. The tool that writes them leaves the derates off the clock-to-output and clock tree arcs, so ``scripts/derate_model.py`` adds to each of those arcs the difference between the derated and the plain arrival at the 20 fF load. Away from that load the added amount is slightly too small.
 
-The table below sets the models of route-5 against the budgets. An input's setup margin is the period less the setup uncertainty, the mean arrival, the budget and the setup time at the pin. An output's margin is the period less the uncertainty, plus the mean arrival, less the budget and the clock-to-output delay at 20 fF. Hold margins assume an outside path of zero against the mean arrival at ff. A negative margin means that route-5 misses its own budget there. The figures come from the models of ``make handoff`` (commit b3222a4), which the layout tool's timer wrote with its own extraction.
+The table below sets the models of route-6 against the budgets. An input's setup margin is the period less the setup uncertainty, the mean arrival, the budget and the setup time at the pin. An output's margin is the period less the uncertainty, plus the mean arrival, less the budget and the clock-to-output delay at 20 fF. Hold margins assume an outside path of zero against the mean arrival at ff. A negative margin would mean that the block misses its own budget there. The figures come from the models of ``make handoff`` at commit a1547e5, which the layout tool's timer wrote with its own extraction.
 
 .. include:: integration_budgets.rst
 
-The decoded-block outputs miss by 0.38 ns at ss. That is the setup miss of route-5, whose detoured wires reach the south-edge output registers, and it stands in the sign-off's open items.
+Every interface meets its budget in these models. The smallest setup margin is 0.42 ns, on ``m_axis_tready``, and the smallest hold margin 0.19 ns, on the ring outputs. The decoded-block outputs, which missed by 0.38 ns on route-5, now have 0.70 ns to spare. Sign-off times the same ports with its own extraction, and its figures follow from the sign-off run of the release.
 
 Uplink pass-through
 -------------------
 
-The uplink transmitter's 128-bit sample bus and its valid enter on the west edge and leave on the east edge, both at y = 1482.7 to 1569.8 um on met3, level with the corridor between the north macro row and the extrinsic stacks. Inside, the bus passes through exactly two register stages on core_clk, the first near the west edge and the second near the east edge, about 2.9 mm apart. ``ul_out_valid`` and ``ul_out_data`` repeat ``ul_in_valid`` and ``ul_in_data`` two core_clk cycles later, so a sample takes three cycles from the top's sending register to its receiving register, which is the most the specification allows. The stages have no reset and are unknown until two cycles after the inputs are first driven.
+The uplink transmitter's 128-bit sample bus and its valid enter on the west edge and leave on the east edge, both at y = 1307.3 to 1568.4 um on met3 in the order given under Outline and pins. The window starts beside the upper extrinsic bank of each stack, whose top is at y = 1415.3 um, crosses the corridor above it and ends in the strip beside the north row, whose macros start at y = 1495.6 um. Inside, the bus passes through exactly two register stages on core_clk, the first within 20 um of the west edge and the second within 26 um of the east edge, about 3.07 mm apart. ``ul_out_valid`` and ``ul_out_data`` repeat ``ul_in_valid`` and ``ul_in_data`` two core_clk cycles later, so a sample takes three cycles from the top's sending register to its receiving register, which is the most the specification allows. The stages have no reset and are unknown until two cycles after the inputs are first driven.
 
-The top's sending and receiving registers must be clocked at the block's core_clk mean like every other interface. In route-5 three second-stage registers at the east edge are clocked up to 1.06 ns after that mean at ss, against the 0.5 ns that sign-off allows (What is open).
+The top's sending and receiving registers must be clocked at the block's core_clk mean like every other interface. By the clock report of the views every core_clk register of route-6, the uplink stages among them, is clocked between 0.22 ns before and 0.43 ns after that mean at ss, within the 0.5 ns that sign-off allows. In route-5 three second-stage registers at the east edge were clocked up to 1.06 ns late.
 
 Scan
 ----
@@ -237,15 +237,15 @@ Scan is full scan with 16 chains. Each runs from ``scan_in[n]`` to ``scan_out[n]
 
    * - Chains
      - Clock
-     - Registers on each chain (route-5)
+     - Registers on each chain (route-6)
    * - 0 to 14
      - core_clk
-     - 1741 to 1744
+     - 1740, and 1741 on chains 2, 7 and 12
    * - 15
      - ring_clk
      - 362
 
-In shift both ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every port has a 10 ns budget. ``test_mode`` also bypasses the reset synchronizers and opens every clock gate, and both resets must stay high while the chains shift. In the func mode both are 0, which the models assume, so they carry no arcs on ``scan_en`` and ``test_mode``. The shift constraints are in ``nrx_shift.sdc``. The chain lengths were measured by the project's scan shift simulation of the route-5 netlist.
+In shift both ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every port has a 10 ns budget. ``test_mode`` also bypasses the reset synchronizers and opens every clock gate, and both resets must stay high while the chains shift. In the func mode both are 0, which the models assume, so they carry no arcs on ``scan_en`` and ``test_mode``. The shift constraints are in ``nrx_shift.sdc``. The chains are stitched by location after the main global placement, so their order follows the placement and changes when the layout is rebuilt. The lengths above are those that the stitch reported for route-6 in the log of its placement (26,465 registers in all, every register of the synthesized netlist). The project's scan shift simulation has not been run on this netlist for these notes.
 
 Keep-outs and layers
 --------------------
@@ -255,7 +255,7 @@ The top must place no cell and route no wire over the block on li1 or met1 to me
 Views
 -----
 
-``make handoff`` builds every view of the routed block into ``build/handoff`` and then runs the project's view check, which holds the pins of the LEF, the models, both netlists, the parasitics, the constraints and the GDS labels to each other and the GDS outline to the LEF. From a clean checkout it builds the layout first. On the route-5 database the views took 1 minute 29 seconds with ``make -j 3 HANDOFF_THREADS=1``.
+``make handoff`` builds every view of the routed block into ``build/handoff`` and then runs the project's view check, which holds the pins of the LEF, the models, both netlists, the parasitics, the constraints and the GDS labels to each other and the GDS outline to the LEF. From a clean checkout it builds the layout first. On the route-6 database of commit a1547e5 the views took 1 minute 28 seconds with ``make -j 3 HANDOFF_THREADS=1``, and the check passed with all 408 signal pins and both supplies in agreement. ``make check-views-bad`` failed the damaged LEF as it should.
 
 .. list-table::
    :header-rows: 1
@@ -283,30 +283,9 @@ Views
 What is open
 ------------
 
-The block is not signed off. Each open item below stands in ``signoff/pending`` with the figure of route-5 (commit a58611d).
+The block is not signed off. The list of open items, each with its figure in ``signoff/pending``, follows the sign-off run of the release of commit a1547e5.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Item
-     - Figure
-   * - Setup at ss, func
-     - -0.941 ns on 833 ends, among them the decoded-block outputs
-   * - Recovery at ss
-     - -0.031 ns at one end
-   * - Port register clocking (clocks check)
-     - 1.058 ns after the mean at ss, against 0.5 ns, at three uplink second stages
-   * - Transition and capacitance
-     - 156 pins over 0.75 ns at ss, up to 3.30 ns
-   * - Clock slew at tt
-     - 155.7 ps on 39 pins, against 150 ps
-   * - Clock trunks
-     - 8.9 mm of 125.7 mm of trunk wire off met3 and met4 at double width
-   * - Routing, antennas, LVS, DRC
-     - 39,884 routing markers, 2,182 antenna nets, 531 shorts, 105,270 DRC markers
-
-The views of a layout with shorts are of limited use. The parasitics were extracted over the shorts, and the GDS will not pass DRC or LVS. Every figure through the SRAMs rests on their typical view and is an estimate, and so are the power and the drop. The views will be built again with ``make handoff`` once the layout is rebuilt.
+Every figure through the SRAMs rests on their typical view and is an estimate, and so are the power and the drop. The views will be built again with ``make handoff`` whenever the layout is rebuilt.
 
 Pins
 ----
