@@ -59,7 +59,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, both at 1.8 V nomina
 
 The top joins the grid on met5, either by running its own straps over ours at the same positions and widths or by meeting our straps at the west and east ends of the core. Every strap should be joined, because the block's drop below was computed with all of them fed.
 
-The power of the sustained workload, the bench's workload run on the routed netlist with the extracted wires, is given by group below. It was measured by sign-off's power check, ``signoff run signoff/nrx.toml --only power,ir --out build/signoff/handoff_power -j 3``, at commit f4a80e3 on the route-5 database, in the func mode at tt_025C_1v80 over 2.49 ms of simulated time. The SRAMs have only a typical Liberty view, so the macro figure and the total are estimates. The macro figure holds the 3 mW for each 512x32 and 2 mW for each 1024x8 that the specification takes for an active macro (35 mW together), on top of the 67.5 mW that the SRAMs' Liberty gives for the workload.
+The power of the sustained workload, the bench's workload run on the routed netlist with the extracted wires, is given by group below. It was measured by sign-off's power check, ``signoff run signoff/nrx.toml --only power,ir --out build/signoff/handoff2_power -j 3``, at commit a1547e5 on the route-6 database, in the func mode at tt_025C_1v80 over 2.49 ms of simulated time, with the activity of every pin annotated. The run took 9 minutes 38 seconds. The SRAMs have only a typical Liberty view, so the macro figure and the total are estimates. The macro figure holds the 3 mW for each 512x32 and 2 mW for each 1024x8 that the specification takes for an active macro (35 mW together), on top of the 67.5 mW that the SRAMs' Liberty gives for the workload.
 
 .. list-table::
    :header-rows: 1
@@ -69,24 +69,24 @@ The power of the sustained workload, the bench's workload run on the routed netl
      - Power, mW
      - Note
    * - Clock network
-     - 29.0
+     - 27.1
      -
    * - Registers
-     - 54.5
+     - 55.1
      -
    * - Combinational logic
-     - 17.5
+     - 13.8
      -
    * - SRAM macros
      - 102.5
      - estimate, typical view and the specification's allowance
    * - Total
-     - 203.6
-     - estimate; 132.1 internal, 36.3 switching, 0.2 leakage
+     - 198.6
+     - estimate; 132.3 internal, 31.2 switching, 0.2 leakage
 
-At 1.80 V that is a mean current of 113 mA on each rail, or about 1.6 mA for each strap. Glitches are not counted, because the activity comes from a run without cell delays.
+At 1.80 V that is a mean current of 110 mA on each rail, or about 1.6 mA for each strap. Glitches are not counted, because the activity comes from a run without cell delays.
 
-The static drop in the same run was 0.778 mV on VSS (0.043%) and 0.744 mV on VDD (0.041%), both worst at the process-1 bank-0 SRAM in the south-west corner. The check feeds each net over the whole length of its met5 straps, so the figure leaves out the drop along the straps themselves. The specification allows 3% per rail for the chip, and since the drops of the levels add, the share is split between them. The block takes 0.5% of it, which leaves 2.5% for the top's grid down to our straps, including the drop along each strap from the points where the top feeds it. The block's own figure is about a tenth of its share. It is an estimate, because it rests on the SRAMs' typical view.
+The static drop in the same run was 0.778 mV on VSS (0.043%) and 0.744 mV on VDD (0.041%), both worst at the process-1 bank-0 SRAM in the south-west corner. These are the figures of route-5 to the last digit. The worst point lies at an SRAM, whose current is the same in both runs, on a grid that route-6 did not change. The check feeds each net over the whole length of its met5 straps, so the figure leaves out the drop along the straps themselves. The specification allows 3% per rail for the chip, and since the drops of the levels add, the share is split between them. The block takes 0.5% of it, which leaves 2.5% for the top's grid down to our straps, including the drop along each strap from the points where the top feeds it. The block's own figure is about a tenth of its share. It is an estimate, because it rests on the SRAMs' typical view.
 
 Clocks
 ------
