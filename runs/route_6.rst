@@ -162,6 +162,24 @@ The flow's final report of route-q1 reads setup at -1.57 ns on 208 ends
 extrinsic bank's select register, 147 slew and 61 capacitance violations
 and no hold violation. Those are the next work, on the routed database.
 
+ECO on the routed database
+--------------------------
+
+``tools/eco_route.tcl`` runs after detailed routing in the route step: the
+layout tool's repair on extracted wires fixes setup, hold, slew and
+capacitance, places, routes and extracts again, and takes back a round that
+brings violations. On route-q1's database two rounds were kept and the
+third taken back:
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 1 kept: setup slack -0.473, total -7.839, hold slack 0.060, pins at or over limits 64.
+   [INFO RCX-0911] Round 2 kept: setup slack -0.294, total -6.434, hold slack 0.061, pins at or over limits 63.
+   [INFO RCX-0934] Undone, since it brought violations: setup slack -0.294, total -6.477, ...
+
+The route stayed clean (no router violation, no antenna violation by the
+flow's check). The stage took about three minutes with the routing.
+
 Cell growth
 -----------
 
