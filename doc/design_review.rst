@@ -174,3 +174,75 @@ Three changes made after the reviews above went through the same kind of review,
 The reader found sound: every engine's access in the interleaved half goes to a different bank in every cycle and the backward stepper reproduces the interleaver at every step and window edge; extrinsic reads and delayed writes never meet on one word; the cycle budget at P = 1, 2 and 4 (10,970, 20,570 and 39,770 cycles); the early end of an attempt loses nothing that a later step needs; and the loop in normal operation at 0 and 50 Hz with subframes 0, 5 and 9 skipped, restarts, the 16-bit angle wrap and saturation.
 
 Two weaknesses remain open. At a spacing of ten subframes a step about 100 Hz off turns theta by whole turns between subframes, so only the slow filter of the slot angle pulls it back (2 of 8 runs at 0 Hz and 0 dB settled 12 to 13 degrees off). The gap counter runs from one processing start to the next, so a long wait in the RE buffer shortens the measured gap; a time stamp at arrival would close that.
+
+Review of the window storage
+----------------------------
+
+After route-5 the engine's window storage changed. Commit 1a0b753 replaced the 65-stage delay line with its 32-way tap multiplexer, and the addressed 16-entry alpha store, by register chains that reverse their shift direction every period, and commit 43885b9 describes them in the plan's section Decode schedule. The change went through the same kind of review against the requirements, the plan and the interface document. Each case was worked by hand through the plan and the RTL and then simulated. The decoder's unit testbench ran its 14 cases and six more sizes (K = 40, 64, 120, 248, 376 and 2560) at P = 1, 2 and 4, bit-exact against the model. A simulation outside the repository ran the engine of commit 1a0b753 beside the engine of the frozen RTL (commit 8a10201) on the same random inputs. It compared the branch values, the alpha store reads, the edge metrics and every extrinsic value, hard decision and zero flag in each cycle that a valid flag makes count, over directed cases and 3,000 random runs for each of eight seeds, about 5.0 million extrinsic values in all. It fails when a start clears the direction register (WS5). The costs were measured by synthesis and global placement of one engine alone with the project's synthesis settings, on route-5's database after global routing (commit a58611d), and by counting the bits that change in engine 0 during the unit case ``long_budget`` at P = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 46 26
+
+   * - No.
+     - Case
+     - Finding
+     - Outcome
+   * - WS1
+     - A segment of one window (K = 40 and 120 at P = 4, K = 40 at P = 2)
+     - The plan gives three periods, with alpha over the window in the first L slots of period 1 and beta in the last L slots of period 2, starting from the segment-end beta. The RTL runs windows + 2 periods and loads beta for the only window from ``segment_end``. The acquisition over that window gives nothing that is read. They agree.
+     - Sound. The unit cases ``short_*`` and ``size_120`` at P = 4 and ``size_40`` at P = 2 pass, and the side-by-side simulation matched one-window runs with L = 10 and 32.
+   * - WS2
+     - A short last window, L = 2 (K = 136 and 264 at P = 4) and L = 30 (K = 120, 248 and 376 at P = 4)
+     - The plan reads step s in slot 31 - s and shifts the chains in every slot, so a window of L steps fills the last L slots and leaves the chains in the same order as a full one. The RTL shifts the branch chains in every engine cycle and the alpha chain at every odd slot, whatever the valid flags say. They agree. W is always even, so L is even and the alpha chain's pairs stay whole. An odd L, which no size gives, would still be served right by the chains, whereas the frozen RTL's store skipped the write of the last pair.
+     - Sound. ``last_window_136``, ``last_window_264``, ``size_120``, ``size_248`` and ``size_376`` pass at P = 4, and the side-by-side simulation matched every even L from 2 to 32.
+   * - WS3
+     - 80 windows at P = 1 (K = 2560), and P = 1, 2 and 4
+     - The plan's table gives 39,770, 20,570 and 10,970 cycles for eight iterations at K = 2560. The 7-bit period counter reaches 81 and the direction register turns 82 times in a half-iteration. They agree, and the counts are those of the frozen RTL.
+     - Sound. ``long_budget`` gives the three counts at P = 1, 2 and 4, and the side-by-side simulation matched 80-window runs.
+   * - WS4
+     - Two half-iterations back to back
+     - The decoder starts a half every 32 x windows + 81 cycles and the engine runs for 32 x (windows + 2) + 2 of them, so 15 cycles lie between its runs. In those the branch chains go on shifting in the last direction and the alpha chain stands. A run starts with whatever direction the register holds, as the plan says. That is safe because the first period of a run writes all 32 stages of the first chain before any is read, and the next two periods do the same for the second chain and the alpha chain.
+     - Sound. Every unit case has back-to-back halves, and the side-by-side simulation matched at the decoder's spacing with both values of the direction at a start.
+   * - WS5
+     - A start while a run is still draining
+     - Within an attempt the decoder never does this. An attempt's early end freezes the engines in mid-run, and the next attempt opens their gate about 45 cycles before its first start, so the old run resumes and that start cuts it. The plan keeps the direction through a start, and the delayed copies ``chain_down_d`` carry it to the steps still in the pipeline. With the direction cleared at a start instead, the side-by-side simulation fails on the last odd step of a cut run, whose recomputed alpha takes the next branch value one cycle after the start. Those outputs are never written, so the decoder's unit cases pass either way.
+     - Sound. The second attempt of every unit case starts after such a cut, and the side-by-side simulation matched with a start in each of the last 70 cycles of a run.
+   * - WS6
+     - A start after a long idle gap with the engine's clock gated
+     - The gate stops every register of the engine, the direction and its delayed copies included, and the first periods of the next run refill the chains. The plan asks for nothing more.
+     - Sound. The side-by-side simulation matched after 100,000 gated cycles, and after gaps of up to 3,000 cycles opened at random points of a run.
+   * - WS7
+     - Reset in the middle of a run
+     - A core reset clears the counters, the valid flags and the direction register, and leaves the chains and the delayed copies as they were. Nothing reads them before the next run has refilled them.
+     - Sound. The side-by-side simulation matched with resets of 1 to 4 cycles at random points of a run and a start in the first cycles after release.
+   * - WS8
+     - Scan shift, ``test_mode`` and a random start state
+     - The chain registers become scan registers, as the delay line and the store did, so their selectors are bypassed while ``scan_en`` is high. After a scan load, taken as a random start state with no reset, the first start refills every chain before it is read. ``test_mode`` opens the engine's gate and the chains then shift while idle, which nothing reads. The delayed copies have no reset and stay unknown in a four-state run until the engine's clock first runs. They select data only, and an attempt gives them a value about 45 cycles before it reads a chain.
+     - Sound in RTL simulation from random start states (six of the eight seeds) and with ``test_mode`` raised while idle. Not run: the scan shift simulation and the four-state run on a netlist of the changed RTL, which wait for its next layout.
+   * - WS9
+     - The extrinsic values of the first and last step of each window, ``alpha_end`` and ``beta_start``
+     - These are the steps at the chain ends. The last step of a window reads the alpha pair that entered last and step 0 the pair that entered first, each with the direction of its own period. ``alpha_end`` is taken in slot L - 1 of the last alpha period and ``beta_start`` in slot 31 of period 2, for each half separately, as the plan says. They agree.
+     - Sound. The unit cases compare every extrinsic value of every half with the model, including the halves that use the neighbours' edge metrics at P = 2 and 4. The side-by-side simulation compared both halves' ``alpha_end`` and ``beta_start`` after every run.
+   * - WS10
+     - The plan's description of the chains
+     - The plan says that values entering at one end during a period "leave at the other end in reverse order". They leave at the same end. In an upward period a value enters at stage 0 while the reads take stage 31, and in the next period it leaves from stage 0, which is what reverses the order. The engine's comment says the same as the plan. The word chain also names the 16 scan chains in the same document.
+     - Open, minor. Correct the sentence in the plan and the engine's comment, and give the structures a name that scan does not use, for example reversing shift registers.
+   * - WS11
+     - Cell area against the frozen outline
+     - The plan gives 90,632 cells against 86,128, about 0.05 mm2 more. Synthesis of one engine alone agrees, with 12,368 and 13,648 cells and 0.168 and 0.181 mm2 before and after. The plan does not say what that does to the outline frozen at 55.85%. After scan substitution the cells take about 1.291 mm2, so utilization becomes about 58.1%, and the middle band, which read 67.6% at global placement against its limit of 65%, would read about 70% if the added area lands there. The buffers of the controls in WS12 come on top, because synthesis leaves them to layout. The section Outline still gives 1.241 mm2 and 55.85%.
+     - Open, moderate. State the new utilization and the expected band density in the plan, and record both from the next placement.
+   * - WS12
+     - Controls broadcast to every chain bit
+     - The plan says that every chain register takes a neighbour through a 2:1 selector, so its wires stay between neighbours. That holds for the data but not for the selects and the enable. In the synthesized engine ``slot_odd_d[2]`` drives the enable pins of all 1,344 alpha-chain registers, ``chain_down_d[2]`` drives 2,856 select pins of the alpha chain and its read selector in both polarities, and ``chain_down_d[0]`` and ``chain_down_d[1]`` drive 1,123 each. That is about 6,450 pins from four registers in each engine, where the largest control net of the frozen engine had 118. In global placement of one engine alone ``slot_odd_d[2]`` spans 909 um of half-perimeter. It changes in every cycle, like a clock at half the frequency, on a load of about 5 pF (estimate), and its tree must meet the 0.75 ns slew limit.
+     - Open, moderate. State these nets, their buffer trees and their cost in the plan. A copy of the two control registers for each group of entries would keep them local, and a clock gate on the alpha chain in place of its enable would also save its clock power in every other cycle.
+   * - WS13
+     - Power of the shifting
+     - The alpha chain moves 1,344 bits at every odd slot where the store wrote 84. In engine 0 during the two attempts of ``long_budget`` at P = 4 (21,940 engine cycles) the alpha storage changed 407,597 bits with the frozen RTL and 6,421,191 with the chains, 18.6 against 292.7 a cycle. The branch chains change as many bits as the delay line did (485 against 491 a cycle), but each change now passes a selector. With the kit's typical Liberty that is about 1.7 mW for the alpha chain, 1.0 mW for the selectors of the branch chains and 1.0 mW for the ``slot_odd_d[2]`` tree in each engine while it decodes, about 14 mW for four engines (estimate, with wires taken at 0.2 fF/um). The route-5 workload drew 203.6 mW in all. The requirements set no power figure, and the engines' clock gates still stop the chains between attempts, so the rule on idle units holds. The plan states none of this cost.
+     - Open, minor. Give the cost in the plan and measure the workload's power again on the next layout.
+   * - WS14
+     - The plan's reason for the change
+     - The plan says that the multiplexers gathered wires from all over an engine, and cites route-5's 5 um of half-perimeter wire for each um2 of engine cells. The same record gives 4.9 to 6.0 um/um2 for every unit, the estimator, the soft buffer and the hard-decision buffer included, so it does not single out the engines or their storage. On route-5's database the storage of each engine, with its multiplexers, decode and repair buffers, takes 0.37 to 0.41 m of half-perimeter (1.54 m of the 9.46 m in all), which is 3.7 to 4.1 um/um2 of its own cells and below the 5.0 to 5.2 of the engines as a whole. In global placement of one engine alone at 45%, 60% and 70% utilization the storage nets take 0.075 to 0.079 m with the frozen RTL and 0.072 to 0.077 m with the chains, so the chains save no more than about 5% of that wire while they add 0.0127 mm2 of cells to each engine. On route-5 each engine's storage registers spread over 700 to 900 um of the band (340 to 590 um from their centre on average), and those of engine 1 lie east of the die's centre, where the plan puts engines 2 and 3. That spread looks like the larger part of the wire.
+     - Open, serious. The plan should treat the reason as unproven until a placement of the full design with route-5's settings shows the saving, and compare it with holding each engine to its part of the band. If the saving does not appear, the change should be taken back, since it adds density to a band that is already over its limit.
+
+Not run for this review: a layout or sign-off of the changed RTL, its equivalence, mutant and coverage runs, and the gate-level scan shift and four-state simulations. The power figures rest on toggle counts and the typical Liberty and are estimates. The side-by-side testbench and the scripts that measured the wire are not kept in the repository.
