@@ -256,3 +256,5 @@ After route-5 the engine's window storage changed. Commit 1a0b753 replaced the 6
      - Open, serious. The plan should treat the reason as unproven until a placement of the full design with route-5's settings shows the saving, and compare it with holding each engine to its part of the band. If the saving does not appear, the change should be taken back, since it adds density to a band that is already over its limit.
 
 Not run for this review: a layout or sign-off of the changed RTL, its equivalence, mutant and coverage runs, and the gate-level scan shift and four-state simulations. The power figures rest on toggle counts and the typical Liberty and are estimates. The side-by-side testbench and the scripts that measured the wire are not kept in the repository.
+
+After the review the open rows were taken up as follows. WS10: the plan now says that a window leaves by the end it entered; the RTL comment keeps the old wording, since the RTL is frozen at commit 2c2af94. WS11: runs/rtl_freeze.rst gives the new cell area, 58.6% of the free core by the plan's definition, and the middle band reads 73.5% at global placement on route-6. WS12: the layout buffers the broadcast controls; their wire is inside the storage's figures of runs/route_6.rst. WS13: the workload's power on route-6 is 198.6 mW (estimate) against 203.6 mW on route-5, a different layout, so the store's share is not measured apart. WS14: a placement of the full design with the same scan order and placement settings gave 6.88 m of placed half-perimeter wire and 43,300 tracks of global-route overflow with the chains, against 7.16 m and 52,510 without (runs/route_6.rst, grt-s1 and grt-s0), so the change is kept.

@@ -375,7 +375,7 @@ The combiner handles this in a pipeline of four stages. A value presents its rea
 Decode schedule
 ---------------
 
-An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window (from the segment-end beta for the segment's last window), and gives the beta at the end of window p - 1. Two register chains of 32 stages hold the branch values (the sum of systematic and a-priori value, 9 bits, and the parity value, 8 bits) and replay window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. Each chain shifts up in one period and down in the next, so the values that enter at one end during a period leave at the other end in reverse order during the next. The first chain takes the values as they are read, back to front, and gives them out front to back. The second takes the output of the first and turns it round again, so it delivers each window back to front one period later. The alpha recursion puts the metrics of every even step, taken relative to state 0, into a third chain of 16 entries, which steps at the second slot of every pair of slots, also up and down in turn by period. The beta recursion reads the entry at the far end of that chain in both slots of a pair, and the entry leaves the chain at the edge that ends the second, so the beta recursion always sees the mirrored pair of the window before. The direction of all three chains turns at the end of every period, and a start does not reset it. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
+An attempt runs up to ``max_iterations`` iterations, each a half-iteration in natural order and one in interleaved order, with the arithmetic given in the section Decoder arithmetic. Engine j of P takes segment j of W = K / P trellis steps and delivers one step per cycle. It runs a sliding window of L = 32 steps with a forward recursion, a backward recursion and a backward acquisition, in periods of 32 cycles. The values of each window are read from the SRAMs once per half-iteration, window after window and each window from its last step to its first. In period p the acquisition runs backward over window p as its values arrive, starting from an unknown state at the end of the window (from the segment-end beta for the segment's last window), and gives the beta at the end of window p - 1. Two register chains of 32 stages hold the branch values (the sum of systematic and a-priori value, 9 bits, and the parity value, 8 bits) and replay window p - 1 forward to the alpha recursion and window p - 2 backward to the beta recursion in the same period. Each chain shifts up in one period and down in the next, so the values that enter at one end during a period leave by the same end, in reverse order, during the next, while the new window enters at the other end. The first chain takes the values as they are read, back to front, and gives them out front to back. The second takes the output of the first and turns it round again, so it delivers each window back to front one period later. The alpha recursion puts the metrics of every even step, taken relative to state 0, into a third chain of 16 entries, which steps at the second slot of every pair of slots, also up and down in turn by period. The beta recursion reads the entry at the end that the previous period wrote, opposite the end that the present period writes, in both slots of a pair, and the entry leaves the chain at the edge that ends the second, so the beta recursion always sees the mirrored pair of the window before. The direction of all three chains turns at the end of every period, and a start does not reset it. The extrinsic stage recomputes each odd step's alpha by one forward step from the stored step before it, which halves the store, and runs in a pipeline beside the recursions.
 
 A segment of ``ceil(W / 32)`` windows therefore takes two more periods than it has windows. The last window of a segment may be shorter, and its period is still 32 cycles. Step s of every window is read in slot 31 - s of its period, so a last window of L steps fills the last L slots and nothing is read in the first 32 - L. The chains shift in every slot, whether or not it carries a value, so they serve a short window as they serve a full one. The alpha recursion takes its steps in the first L slots of the next period, and the beta recursion in the last L slots of the period after.
 

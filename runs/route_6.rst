@@ -265,7 +265,51 @@ Results
      - 30,747
      - 9.48 m
      - -0.94 ns
+   * - grt-r1
+     - and the RE buffer 250 um down
+     - not summed
+     - 23,869
+     - 9.55 m
+     - -1.49 ns
+   * - grt-d10
+     - and placement density +0.10
+     - not summed
+     - 11,782
+     - 9.46 m
+     - -0.28 ns
+   * - grt-p10
+     - and the uplink pins spread
+     - not summed
+     - 15,376
+     - 9.43 m
+     - -1.11 ns
+   * - grt-q1
+     - and the buffer padded
+     - not summed
+     - 18,293
+     - 9.25 m
+     - -0.93 ns
 
 Placed half-perimeter is summed over the placed DEF's nets; the other
 figures come from the global router's final report and the repair tables
 of the flow's logs.
+
+The detailed routes of the last three: route-i3 stopped with 14,587
+violations and one open, grt-d10's route was stopped by hand at 5,241
+after six rounds to free its cores, route-p10 stopped with 680 and route-q1
+ended clean. Release 1.0 is route-q1's layout with the ECO stage, built
+again from a clean clone (commit a1547e5, sign-off at commit a52faf7); the
+layout came out the same to the figure, since every step repeats exactly at
+a fixed thread count.
+
+What failed or went unchecked
+-----------------------------
+
+Global-route overflow moves by a fifth or more between netlists and
+settings that should not matter to it, so a single comparison decides
+little; the detailed router's count at a fixed round was the better judge
+here. The hard-decision buffer as rings was judged on one comparison. The
+floorplan trials of runs/floorplan_3.rst ran on the flow before the scan
+order was mended and were not repeated. The ECO's third round was taken
+back, and its repair left the estimator's CORDIC paths and two recovery
+ends open; recovery is not among the checks that the ECO's rounds weigh.
