@@ -3,7 +3,7 @@ Denovo-NRX integration notes
 
 Denovo-NRX is the NB-IoT downlink shared-channel receiver of the modem chip. The modem top takes it as one hard block, ``nrx``, of 3116 x 1948 um on sky130hd. It runs on two clocks, ``core_clk`` at 104 MHz for the receiver and ``ring_clk`` at 25 MHz for its node on the register ring. It contains 13 SRAM macros and 91,073 standard cells at synthesis, which the clock trees and the repairs take to about 122,000 in the routed netlist. It also carries the uplink transmitter's 128-bit sample bus from the west edge to the east edge through two register stages.
 
-The views described here come from the routed layout of commit a1547e5, route-6, with the RTL frozen at commit 2c2af94. Its detailed route ends with no violation, and an ECO stage after detailed routing repairs setup on the extracted wires. The block is not signed off, so every figure below is a figure of this layout, and the section What is open says what the top must not rely on yet. The ports' behaviour is specified in the Denovo-NRX interface document, and this note covers what the top needs to place, power, clock and time the block.
+The views described here come from the routed layout of route-6, with the RTL frozen at commit 2c2af94. Release 1.0's views were built by ``make handoff`` in the clean clone of the release's sign-off run at commit a52faf7, whose layout inputs are those of commit a1547e5, from which the figures below were first taken. Its detailed route ends with no violation, and an ECO stage after detailed routing repairs setup on the extracted wires. The block is not signed off, so every figure below is a figure of this layout, and the section What is open says what the top must not rely on yet. The ports' behaviour is specified in the Denovo-NRX interface document, and this note covers what the top needs to place, power, clock and time the block.
 
 Outline and pins
 ----------------
@@ -283,7 +283,35 @@ Views
 What is open
 ------------
 
-The block is not signed off. The list of open items, each with its figure in ``signoff/pending``, follows the sign-off run of the release of commit a1547e5.
+Release 1.0 of the block is the layout of route-6. It was built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at commit a52faf7, whose layout inputs are those of commit a1547e5, and its sign-off figures are recorded in ``runs/signoff.csv``. The block is not signed off. The sign-off run left these items open, each with its figure and cause in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for the top
+   * - Setup at ss in func
+     - -0.341 ns on 42 ends, in the estimator's CORDIC
+     - none at the ports, whose budgets are met
+   * - Recovery at ss
+     - -0.358 ns on 2 select registers of process 1 bank 3
+     - the core reset's release may take one more cycle to reach them
+   * - Slew at ss
+     - 16 pins up to 0.99 ns against 0.75 ns
+     - inside the block
+   * - Capacitance
+     - the extrinsic banks' read pins up to 66 fF against the 27.6 fF of their view
+     - inside the block
+   * - Antennas
+     - 2 nets into one soft bank's inputs, ratios 667 and 1662 against 400
+     - the GDS breaks the antenna rule on these two nets
+   * - Clock trunks
+     - 4.9 of 132.8 mm of trunk wire off met3 and met4 or below double width
+     - inside the block
+   * - Region density (DR5)
+     - 73.5% in the middle band against 65%
+     - none
 
 Every figure through the SRAMs rests on their typical view and is an estimate, and so are the power and the drop. The views will be built again with ``make handoff`` whenever the layout is rebuilt.
 

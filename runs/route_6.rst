@@ -302,6 +302,62 @@ again from a clean clone (commit a1547e5, sign-off at commit a52faf7); the
 layout came out the same to the figure, since every step repeats exactly at
 a fixed thread count.
 
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 ROUTE_THREADS=8`` from a
+clean clone beside the project's folder, at commit a52faf7 (the layout built
+at commit a1547e5, whose later commits changed only the pending list and
+documents), gave the verdict below and wrote runs/signoff.csv. The project's
+checks beside it pass, except the trunk report, which stands in the pending
+list: route check, layout findings (DR6, DR10, DR11), scan shift, reset and
+uplink simulations of the routed netlist, the floorplan check with the
+middle band open, the derates and the routed equivalence. ``make handoff``
+built every view from the same clone in 85 s and its view check passed.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    6 of 6 items passed, 129 s
+   PASS  bench        16 of 16 items passed, 148 s
+   PASS  grid         7 of 7 items passed, 159 s
+   PASS  placement    4 of 4 items passed, 251 s
+   OPEN  antenna      0 of 1 items passed, 328 s
+   PASS  crossings    10 of 10 items passed, 364 s
+   PASS  coverage     3 of 3 items passed, 431 s
+   PASS  macros       11 of 11 items passed, 482 s
+   PASS  parasitics   3 of 3 items passed, 602 s
+   OPEN  electrical   11 of 19 items passed, 603 s
+   PASS  corners      12 of 12 items passed, 609 s
+   OPEN  slack        40 of 42 items passed, 610 s
+   PASS  equiv        6 of 6 items passed, 670 s
+   PASS  exceptions   3 of 3 items passed, 1212 s
+   PASS  clocks       16 of 16 items passed, 1214 s
+   PASS  constrained  19 of 19 items passed, 1214 s
+   PASS  sdc          23 of 23 items passed, 1215 s
+   PASS  power        4 of 4 items passed, 1343 s
+   PASS  routing      6 of 6 items passed, 1399 s
+   PASS  ir           2 of 2 items passed, 1448 s
+   PASS  gatesim      24 of 24 items passed, 1498 s
+   PASS  mutants      2 of 2 items passed, 1907 s
+   PASS  rtl          7 of 7 items passed, 2084 s
+   PASS  lvs          11 of 11 items passed, 2195 s
+   PASS  drc          3 of 3 items passed, 3215 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN nrx (not signed off): 26 passed; open: antenna, slack, electrical
+
+The open items are setup (-0.341 ns on 42 ends) and recovery (-0.358 ns on
+2 ends), slew at ss on 16 pins, capacitance at the extrinsic read pins and
+two antenna nets into one soft bank's inputs, each with its cause in
+signoff/pending. A clean-clone run of the test command took 24 minutes.
+
 What failed or went unchecked
 -----------------------------
 

@@ -58,3 +58,4 @@ grt-p20,global route,4,3116 x 1948,91073,-1.20,-88.4,,14274,,,route_6.rst
 grt-p10,global route,4,3116 x 1948,91073,-1.11,-156.8,,15376,,,route_6.rst
 route-p10,detailed route (stopped),4,3116 x 1948,91073,,,,15376,680,,route_6.rst
 route-q1,detailed route,4,3116 x 1948,91073,-1.57,-41.0,,18293,0,,route_6.rst
+route-6,detailed route with ECO,4,3116 x 1948,91073,-0.341,-5.7,0.085,18293,0,1.511,route_6.rst
