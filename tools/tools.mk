@@ -16,6 +16,11 @@ export OPENROAD_EXE := $(LAYPNR)
 # ECO stage of the routed database: the layout tool's own repair on
 # extracted wires, sourced by the flow after detailed routing
 export POST_DETAIL_ROUTE_TCL := $(abspath tools/eco_route.tcl)
+
+# Routing layers of the SRAM input nets, the clock trunks and the core reset
+# tree by the layout tool's per-net setting, sourced by the global-route hook
+# and by the ECO stage
+export NRX_NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
 PNR_SHELL := $(LAYPNR) -no_init -exit
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
