@@ -12,18 +12,34 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 source constraints/nrx_common.sdc
 
-# Scan is off in the functional mode. The layout flow sets NRX_SCAN_EN_FREE
-# to leave scan_en free, so that its repair also fixes hold on the shift
-# paths. test_mode is static in every mode and stays at 0 there.
+# Scan is off in the functional mode, and test_mode is static at 0 in it.
+# The layout flow sets NRX_SCAN_EN_FREE to leave scan_en and test_mode free:
+# scan_en so that its repair also fixes hold on the shift paths, test_mode
+# so that its buffer tree has slews that repair can see. Held by case
+# analysis, a net carries no transition, and route-6's test_mode tree broke
+# the slew limit at sign-off on 9 pins (up to 0.99 ns) that the flow never
+# timed.
 if {![info exists ::env(NRX_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # Setup from scan_en at the functional period means nothing, since func
   # holds it at 0 and shift runs at 40 ns. Left in, its 26,000 ends would
   # steer placement and repair away from every real path.
   set_false_path -setup -from [get_ports scan_en]
+  # test_mode never changes while the block runs, so no path from it is
+  # timed. Free, it also opens the reset synchronizers' bypass from the
+  # reset ports to every other register's reset, which only test_mode = 1
+  # selects; the ports' own paths to the synchronizer stages stay timed.
+  set_false_path -from [get_ports test_mode]
+  set bypassed {}
+  foreach pin [all_registers -async_pins] {
+    if {![regexp {^u_(core|ring)_reset\.stage[12]} [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend bypassed $pin
+    }
+  }
+  set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to $bypassed
 }
-set_case_analysis 0 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]

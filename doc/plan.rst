@@ -538,13 +538,13 @@ Every clock net from the root down to the leaf buffers is routed on met3 and met
 Floorplan and clocking
 ----------------------
 
-The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each leave free. At RTL freeze the outline was scaled so that this is 56%, which gives 3116 x 1948 um (section Sizes and margins). Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin, the two uplink stages and the two stages of each reset synchronizer are fixed on legal sites beside their pins or ports before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
+The outline is a rectangle of 1.6:1, wider east-west. Utilization is the standard-cell area after scan substitution over the core area that the macros and a 15 um keep-out ring round each (5 um on the faces of the two south gaps, below) leave free. At RTL freeze the outline was scaled so that this is 56%, which gives 3116 x 1948 um (section Sizes and margins). Macro tops are set 0.8 um above a multiple of 6.9 um, where the macros' met4 supply pins were seen to route, and each macro is found by its master and instance path. The wrapper registers of every SRAM pin, the two uplink stages and the two stages of each reset synchronizer are fixed on legal sites beside their pins or ports before the main global placement. The nets between them and the pins are kept from repair until then, and the read nets after it too, so that each read register stays the only load of its pin.
 
 Almost all of the logic sits in one band between two rows of soft banks. The macros that do not fit in the rows stand where nothing has to cross them.
 
 * Process 0's banks form a row along the north edge, west to east, in orientation R0 so that port 0 faces south. A strip of about 35 um between them and the north edge holds their port-1 read registers, the RE input registers and the ring node. The row ends keep 45 um for the macros' side pins, and the three gaps between the macros share the rest of the width, about 98 um each.
 * Process 1's banks form the mirrored row (MX) along the south edge. The strip between them and the south edge holds their port-1 registers, the output unit and the status logic.
-* The extrinsic banks stand in two stacks at the west and east ends of the band, banks 0 and 1 in the west one and 3 over 2 in the east one, with 45 um to the die edge for their side pins. In each stack the two banks turn their port-0 faces towards a 40 um gap between them. Engines 0 and 1 lie in the western half of the band and engines 2 and 3 in the eastern half.
+* The extrinsic banks stand in two stacks at the west and east ends of the band, banks 0 and 1 in the west one and 3 over 2 in the east one, with 45 um to the die edge for their side pins. In each stack the two banks turn their port-0 faces towards a 40 um gap between them. Engines 0 and 1 lie in the western half of the band and engines 2 and 3 in the eastern half. Below each lower bank, the south gap of about 30 um to the soft bank underneath holds the registers of both faces that look into it: there the two facing keep-out rings are 5 um wide instead of 15, which leaves six rows, and the rest of the gap is soft-blocked once the registers are fixed, so that the placer does not fill the channel whose tracks their pins take. With 15 um rings the gap held no row, the registers stood up to 330 um from their pins, and the read pins' load broke the macros' 27.6 fF limit (run record "Closure 1").
 * A corridor of about 80 um runs between the tops of the stacks and the north row. At the ends it carries the uplink bus from its west pins and to its east pins, with one register stage near each end. Cells may be placed in the corridor.
 * The RE buffer stands alone at the centre, 250 um below the north row's middle gap, through which the RE input arrives. At 150 um the RE input and the combiner's read-modify-write shared that channel with the uplink corridor and overflowed it (run record "Route-6"). It is mirrored (MX), so that its write port faces the RE input and its read port faces the estimator and equalizer, which lie on both sides of it with the combiner. The turbo control, the crossbars, the hard-decision buffer and the CRC lie at the centre, below the RE buffer.
 

@@ -13,6 +13,7 @@ set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 set edge_strip 35.0
 set end_strip 45.0
 set keep_out 15.0
+set gap_keep_out 5.0
 set stack_gap 40.0
 set south_gap 36.0
 set re_corridor 250.0
@@ -99,11 +100,48 @@ set re_top [macro_y [expr {$north_y - $re_corridor}]]
 set re_x [site_x [expr {($die_width - $soft_width) / 2}]]
 place_sram $re_buffer $re_x [expr {$re_top - $soft_height}] MX
 
-# Keep-out ring round every macro
+# Keep-out ring round every macro, as hard placement blockages, which the
+# tap step also cuts the rows by. Under each lower extrinsic bank the south
+# gap holds the pin registers of both faces that look into it, read
+# registers among them, which can afford no long wire (design review DR11):
+# there the two facing rings are narrowed to gap_keep_out, so that the gap
+# keeps rows between them.
+proc box_minus {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} { return [list $box] }
+  set pieces {}
+  if {$hy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $hy0] }
+  if {$hy1 < $y1} { lappend pieces [list $x0 $hy1 $x1 $y1] }
+  set my0 [expr {max($y0, $hy0)}]
+  set my1 [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} { lappend pieces [list $x0 $my0 $hx0 $my1] }
+  if {$hx1 < $x1} { lappend pieces [list $hx1 $my0 $x1 $my1] }
+  return $pieces
+}
+set ring [expr {round($keep_out * $dbu)}]
+set gap_ring [expr {round($gap_keep_out * $dbu)}]
+source [file join [file dirname [info script]] placed_registers.tcl]
+set windows [south_gap_windows $block $ring $gap_ring]
+set rings 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  set ring [expr {round($keep_out * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
-    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+  set pieces [list [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]]
+  foreach window $windows {
+    set cut {}
+    foreach piece $pieces { lappend cut {*}[box_minus $piece $window] }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    odb::dbBlockage_create $block {*}$piece
+    incr rings
+  }
 }
+foreach window $windows {
+  lassign $window x0 y0 x1 y1
+  utl::info FLW 906 "south gap rows from y [expr {$y0 / double($dbu)}] to [expr {$y1 / double($dbu)}] um,\
+    x [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um"
+}
+utl::info FLW 907 "$rings keep-out blockages"

@@ -23,3 +23,13 @@ set_global_routing_layer_adjustment met1 0.41
 set_global_routing_layer_adjustment met2 0.26
 set_global_routing_layer_adjustment met3 0.20
 set_global_routing_layer_adjustment met4 0.20
+
+# Per-net layer ranges (NRX_NET_LAYERS_TCL, from the tools' make include):
+# nets into the SRAMs' inputs on met1 to met3, since sign-off's antenna
+# check counts their met4 against the SRAM pin's gate area alone (0.06 um2
+# in the run-time LEF, which allows about 14 um of met4), and the clock
+# trunks on met3 and met4, as the requirements ask.
+if {![info exists ::env(NRX_NET_LAYERS_TCL)]} {
+  utl::error FLW 957 "NRX_NET_LAYERS_TCL is not set: the per-net layer ranges would be left out"
+}
+source $::env(NRX_NET_LAYERS_TCL)

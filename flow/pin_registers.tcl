@@ -15,8 +15,16 @@ set window [expr {round(80 * $dbu)}]
 set core [$block getCoreArea]
 placed_registers::start $block
 
-set moved 0
+# Read registers take their sites first: read data leaves half a cycle
+# after the falling edge, so their wire is the shortest that the faces allow
+# (design review DR11), and the write registers take the sites left.
+set reads {}
+set writes {}
 foreach pair [sram_pin_registers $block] {
+  if {[[lindex $pair 0] isOutputSignal]} { lappend reads $pair } else { lappend writes $pair }
+}
+set moved 0
+foreach pair [concat $reads $writes] {
   lassign $pair pin register_pin
   set box [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x y
@@ -28,7 +36,17 @@ foreach pair [sram_pin_registers $block] {
   placed_registers::fix [$register_pin getInst] $x $y $side $bound $window
   incr moved
 }
-utl::info FLW 932 "$moved SRAM pin registers fixed beside their pins"
+utl::info FLW 932 "$moved SRAM pin registers fixed beside their pins, [llength $reads] read registers first"
+
+# The south gaps' rows are for the pin registers of their two faces alone:
+# with them fixed, the rest of each gap is soft-blocked, so that the placer
+# does not fill the channel, whose tracks the faces' pins already take
+# (runs/closure_1.rst). A hard blockage would stand over the fixed
+# registers and taps, which the detailed placer refuses.
+foreach window [south_gap_windows $block $ring [expr {round(5 * $dbu)}]] {
+  [odb::dbBlockage_create $block {*}$window] setSoft
+}
+utl::info FLW 938 "south gaps blocked for all but their pin registers"
 
 set moved 0
 foreach pair [uplink_registers $block] {

@@ -145,3 +145,35 @@ proc placed_registers::fix {inst x y side bound window} {
   $inst setPlacementStatus FIRM
   lappend taken($row_y) [list $place [expr {$place + $width}]]
 }
+
+# South gaps: under each lower extrinsic bank (paths g_extr[1] and
+# g_extr[2]), the channel between it and the soft bank below, within the
+# given rings of both; boxes in database units
+proc south_gap_windows {block ring gap_ring} {
+  set windows {}
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { lappend banks $inst }
+  }
+  foreach extr $banks {
+    if {[[$extr getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_8x1024_8"} continue
+    if {![regexp {g_extr\\?\[([12])\\?\]} [$extr getName]]} continue
+    set upper [$extr getBBox]
+    set lower ""
+    foreach soft $banks {
+      if {[[$soft getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+      set box [$soft getBBox]
+      if {[$box yMax] > [$upper yMin] || [$box xMax] <= [$upper xMin] || [$box xMin] >= [$upper xMax]} continue
+      if {$lower eq "" || [$box yMax] > [$lower yMax]} { set lower $box }
+    }
+    if {$lower eq ""} {
+      utl::error FLW 908 "no soft bank below [$extr getName]"
+    }
+    lappend windows [list [expr {[$upper xMin] - $ring}] [expr {[$lower yMax] + $gap_ring}] \
+      [expr {[$upper xMax] + $ring}] [expr {[$upper yMin] - $gap_ring}]]
+  }
+  if {[llength $windows] != 2} {
+    utl::error FLW 909 "expected two south gaps, found [llength $windows]"
+  }
+  return $windows
+}

@@ -37,12 +37,12 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl flow/paddi
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl $(NRX_NET_LAYERS_TCL)
 	$(ROUTE_ORFS) do-5_1_grt
 
 route: $(ROUTE_RESULTS)/5_route.odb
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL)
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL) $(NRX_NET_LAYERS_TCL)
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics, then the GDS merged with the

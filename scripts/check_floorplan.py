@@ -8,6 +8,7 @@ import sys
 from collections import defaultdict
 
 KEEP_OUT = 15.0
+GAP_KEEP_OUT = 5.0
 TARGET_UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.03
 REGION_DENSITY_LIMIT = 0.65
@@ -231,6 +232,31 @@ class Netlist:
         return None
 
 
+def gap_windows(design, cells):
+    """South gaps whose rows the plan keeps: under each lower extrinsic bank, between it and
+    the soft bank below, the two facing rings are GAP_KEEP_OUT wide instead of KEEP_OUT."""
+    macros = [(n, box_of(c, cells), c["master"]) for n, c in design["components"].items()
+              if cells[c["master"]]["class"].startswith("BLOCK") and c["place"]]
+    middle_y = (design["die"][1] + design["die"][3]) / 2
+    windows = []
+    for name, upper, master in macros:
+        index = [int(i) for i in re.findall(r"\[(\d+)\\?\]", name.replace("\\", ""))]
+        if master != EXTR_MACRO or index[:1] not in ([1], [2]):
+            continue
+        below = [b for n, b, m in macros if m == SOFT_MACRO and b[3] < middle_y and b[3] <= upper[1]
+                 and b[0] < upper[2] and b[2] > upper[0]]
+        if not below:
+            continue
+        lower = max(below, key=lambda b: b[3])
+        windows.append((upper[0] - KEEP_OUT, lower[3] + GAP_KEEP_OUT, upper[2] + KEEP_OUT, upper[1] - GAP_KEEP_OUT))
+    return windows
+
+
+def clip(a, b):
+    """The part of box a inside box b (empty boxes have no area)."""
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
 def region_bands(design, cells):
     """Horizontal bands of the plan, from the placed soft and extrinsic banks."""
     banks = [c for n, c in design["components"].items()
@@ -270,7 +296,9 @@ def check_utilization(failures, design, cells):
               if cells[c["master"]]["class"].startswith("BLOCK") and c["place"]]
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    blocked = sum(overlap(grow(m, KEEP_OUT), core) for m in macros)
+    windows = gap_windows(design, cells)
+    blocked = (sum(overlap(grow(m, KEEP_OUT), core) for m in macros)
+               - sum(overlap(grow(m, KEEP_OUT), w) for m in macros for w in windows))
     cell_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
                     for c in design["components"].values()
                     if cells[c["master"]]["class"].startswith("CORE")
@@ -355,8 +383,17 @@ def check_macros(failures, design, cells):
         failures.check(not others, "keep-outs", f"{name}: {KEEP_OUT:.0f} um ring free of macros"
                        + (f", but holds {', '.join(others)}" if others else ""))
     rings = [grow(b, KEEP_OUT - 0.01) for b in boxes.values()]
-    intruders = [n for n, c in standard_cells(design, cells)
-                 if any(overlap(box_of(c, cells), r) > 0 for r in rings)]
+    narrow = [grow(b, GAP_KEEP_OUT - 0.01) for b in boxes.values()]
+    windows = gap_windows(design, cells)
+    failures.check(len(windows) == 2, "keep-outs", f"{len(windows)} south gaps under the lower extrinsic banks "
+                   f"with {GAP_KEEP_OUT:.0f} um rings on their faces (plan 2)")
+    intruders = []
+    for n, c in standard_cells(design, cells):
+        box = box_of(c, cells)
+        # Inside a south gap only the narrow rings hold
+        outside_gaps = [overlap(box, r) - sum(overlap(clip(box, r), w) for w in windows) for r in rings]
+        if any(area > 1e-6 for area in outside_gaps) or any(overlap(box, r) > 0 for r in narrow):
+            intruders.append(n)
     failures.check(not intruders, "keep-outs", f"{len(intruders)} standard cells inside macro keep-out rings"
                    + (f", such as {intruders[0]}" if intruders else ""))
 
