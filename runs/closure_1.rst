@@ -9,6 +9,15 @@ floorplan in clones at four threads, with each change added once its cause
 was shown. Quick sign-off runs (``signoff run --only``) judged each layout.
 The runs are in runs/runs.csv under the names used here.
 
+The trials closure-a to closure-h did not run on the frozen netlist. Each
+clone took its synthesized netlist from a build folder that still held the
+synthesis of the engines before their register chains (86,128 cells,
+before commit 1a0b753), not the 91,073 cells of the RTL frozen at commit
+2c2af94. Their figures are those of that older netlist. eco-x ran on
+route-6's own database, and the sign-off run at the end of this record
+synthesized the frozen RTL from a clean clone; its figures are the ones
+that stand.
+
 Antennas
 --------
 
@@ -25,7 +34,8 @@ met4 only for the access to the pin, the two nets passed sign-off's check
 (OpenROAD's check_antennas on the rerouted DEF: 0 net violations). The flow
 now sets this range on every net into an SRAM input before global routing
 and again before the ECO (``tools/net_layers.tcl``, 641 nets). Every layout
-since, closure-c to closure-e, passed sign-off's antenna check.
+since, closure-c to closure-e and the sign-off run of the frozen netlist
+below, passed sign-off's antenna check.
 
 Capacitance at the read pins
 ----------------------------
@@ -38,11 +48,13 @@ no row, so the pin registers of both faces stood in the end strips or east
 of the stack, up to 330 um from their pins (66 fF against 27.6 fF).
 
 The floorplan now narrows the two facing rings to 5 um in each south gap,
-which leaves six rows (y 461.2 to 480.84 um), and the tap step cuts the
+which leaves six rows (y 461.2 to 480.84 um; since the DRC fix below, within the
+bank's own width), and the tap step cuts the
 rows by the floorplan's blockages instead of one halo for all faces.
 Registers of read pins take their sites first. In closure-a every read
 register of those faces stood in its gap, and capacitance passed at every
-corner in closure-c, closure-d and closure-e.
+corner in closure-c, closure-d, closure-e and the sign-off run of the
+frozen netlist.
 
 Filling the gap brought its own cost. In closure-c the placer and the
 repairs had put 360 other cells into the two gaps beside the 160 pin
@@ -96,9 +108,10 @@ The recovery path ran from the core reset synchronizer at the north edge to
 the select registers at the far south corners through about 3.3 mm of
 tree. The tree's nets above the leaves now route on met3 and met4, whose
 resistance per um is a sixth of met1's and met2's (230 to 264 nets):
-recovery rose to -0.068 ns in closure-c and passed in closure-e.
+recovery rose to -0.068 ns in closure-c and passed in closure-e and in
+the sign-off run of the frozen netlist.
 
-In closure-e sign-off met every timing check: setup +0.101 ns at ss, hold
+On the older netlist, closure-e met every timing check at sign-off: setup +0.101 ns at ss, hold
 +0.076 ns at ff, recovery and removal met in both modes. The route check on
 the flow's extraction read setup +0.213 ns, and the layout findings (DR6,
 DR10, DR11) and the routed netlist's reset, scan and uplink checks passed.
@@ -180,6 +193,54 @@ Every layout of this round routed without router violations; closure-e's
 detailed route took 111 s at four threads and its whole flow from the
 floorplan 12 minutes, and closure-h's route step with the longer ECO 7
 minutes.
+
+Sign-off of the frozen netlist (commit 0f3d2f4)
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 ROUTE_THREADS=4`` from
+a clean clone beside the project's folder at commit 0f3d2f4 synthesized the
+frozen RTL (91,073 cells) and built the layout of closure-h's settings. It
+took 63 minutes and gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/ss_100C_1v60: 97 pins over; worst rebuffer2727/A 1.749 ns (at most 0.75)
+         fail slew/func/tt_025C_1v80: 21 pins over; worst rebuffer2727/A 1.182 ns (at most 0.75)
+         fail slew/func/ff_n40C_1v95: 4 pins over; worst rebuffer2727/A 0.8486 ns (at most 0.75)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/ss_100C_1v60: -0.25415 ns (at least 0), u_turbo.par_byte[3][0]$_DFF_P_/Q
+              to u_turbo.tail_beta_half[0][71]$_DFFE_PP_/D; 38 of 65910 endpoints miss, by 3.933 ns in all
+   FAIL  drc          3 of 4 items passed
+         fail rule/nwell.2a: 2 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um'
+              at (3085.91, 465.12) in nrx, (3085.91, 470.56) in nrx
+   SIGNOFF FAIL nrx (not signed off): 26 passed; failed: drc, slack, electrical
+
+Antennas, capacitance at every corner, recovery, removal, hold (+0.068 ns),
+clocks, routing, LVS, power (198.0 mW, estimate) and IR passed. The
+project's checks beside it: layout findings, the scan shift, reset and
+uplink simulations of the routed netlist, the floorplan check (middle band
+72.9%, listed), the derates and the routed equivalence passed; the trunk
+report failed (0.50 of 134.1 mm, listed), and the route check failed on
+setup -0.405 ns at ss on the flow's extraction, because the route-setup
+row had been taken out on closure-e's evidence.
+
+* Setup: the ECO ended at -0.52 ns on its max-rule extraction, with its
+  limit rounds cut short (173 pins at or over a limit). A second ECO of six
+  rounds on the same database (eco-r) brought the limit count to 78 and
+  gained nothing on setup.
+* Slew: most of the 97 pins lie on repeaters of the uplink bus. Its wires
+  between repeaters in the corridor, such as the 944 um from rebuffer2726
+  to rebuffer2727, were routed down through the middle of the die and back,
+  about 2 mm round. The clock trunks and the core reset tree now hold to
+  met3 and met4 and share the corridor with the bus; that is the likely
+  cause, and it has not been tried alone.
+* DRC: the two nwell.2a marks lie at the east end of the east south gap,
+  where the gap's rows ran on into the end strip's rows, which the ring
+  had cut at other heights, so that their n-wells met in steps. The gap
+  windows now end at the bank's own width, so the ring keeps its full
+  15 um at both ends of each gap (commit after 0f3d2f4); that layout's
+  quick runs are below.
 
 What was not run
 ----------------

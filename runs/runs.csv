@@ -60,9 +60,9 @@ route-p10,detailed route (stopped),4,3116 x 1948,91073,,,,15376,680,,route_6.rst
 route-q1,detailed route,4,3116 x 1948,91073,-1.57,-41.0,,18293,0,,route_6.rst
 route-6,detailed route with ECO,4,3116 x 1948,91073,-0.341,-5.7,0.085,18293,0,1.511,route_6.rst
 eco-x,second ECO on route-6's database,4,3116 x 1948,91073,-0.249,-2.43,,,0,,closure_1.rst
-closure-a,detailed route with ECO,4,3116 x 1948,91073,,,,20301,0,1.502,closure_1.rst
-closure-c,detailed route with ECO,4,3116 x 1948,91073,-0.505,-3.03,-0.697,18605,0,1.510,closure_1.rst
-closure-d,detailed route with ECO,4,3116 x 1948,91073,-0.428,-14.41,-0.976,22465,0,1.502,closure_1.rst
-closure-e,detailed route with ECO,4,3116 x 1948,91073,0.101,0,0.076,19250,0,1.503,closure_1.rst
-closure-h,detailed route with ECO,4,3116 x 1948,91073,0.189,0,0.076,19250,0,1.503,closure_1.rst
-closure-g,detailed route with ECO (not signed off),4,3116 x 1948,91073,,,,,0,,closure_1.rst
+closure-a,detailed route with ECO,4,3116 x 1948,86128,,,,20301,0,1.502,closure_1.rst
+closure-c,detailed route with ECO,4,3116 x 1948,86128,-0.505,-3.03,-0.697,18605,0,1.510,closure_1.rst
+closure-d,detailed route with ECO,4,3116 x 1948,86128,-0.428,-14.41,-0.976,22465,0,1.502,closure_1.rst
+closure-e,detailed route with ECO,4,3116 x 1948,86128,0.101,0,0.076,19250,0,1.503,closure_1.rst
+closure-h,detailed route with ECO,4,3116 x 1948,86128,0.189,0,0.076,19250,0,1.503,closure_1.rst
+closure-g,detailed route with ECO (not signed off),4,3116 x 1948,86128,,,,,0,,closure_1.rst
