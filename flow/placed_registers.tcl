@@ -148,7 +148,10 @@ proc placed_registers::fix {inst x y side bound window} {
 
 # South gaps: under each lower extrinsic bank (paths g_extr[1] and
 # g_extr[2]), the channel between it and the soft bank below, within the
-# given rings of both; boxes in database units
+# given rings of both and within the bank's width; boxes in database units.
+# The ring's full width stays at the gap's ends: where the gap's rows ran
+# on into the end strip's rows, their n-wells met in steps that broke the
+# kit's nwell.2a spacing at the east end (sign-off of commit 0f3d2f4).
 proc south_gap_windows {block ring gap_ring} {
   set windows {}
   set banks {}
@@ -169,8 +172,8 @@ proc south_gap_windows {block ring gap_ring} {
     if {$lower eq ""} {
       utl::error FLW 908 "no soft bank below [$extr getName]"
     }
-    lappend windows [list [expr {[$upper xMin] - $ring}] [expr {[$lower yMax] + $gap_ring}] \
-      [expr {[$upper xMax] + $ring}] [expr {[$upper yMin] - $gap_ring}]]
+    lappend windows [list [$upper xMin] [expr {[$lower yMax] + $gap_ring}] \
+      [$upper xMax] [expr {[$upper yMin] - $gap_ring}]]
   }
   if {[llength $windows] != 2} {
     utl::error FLW 909 "expected two south gaps, found [llength $windows]"

@@ -248,7 +248,7 @@ def gap_windows(design, cells):
         if not below:
             continue
         lower = max(below, key=lambda b: b[3])
-        windows.append((upper[0] - KEEP_OUT, lower[3] + GAP_KEEP_OUT, upper[2] + KEEP_OUT, upper[1] - GAP_KEEP_OUT))
+        windows.append((upper[0], lower[3] + GAP_KEEP_OUT, upper[2], upper[1] - GAP_KEEP_OUT))
     return windows
 
 
