@@ -315,6 +315,11 @@ Release 1.0 of the block is the layout of route-6. It was built by ``make signof
 
 Every figure through the SRAMs rests on their typical view and is an estimate, and so are the power and the drop. The views will be built again with ``make handoff`` whenever the layout is rebuilt.
 
+After release 1.0
+~~~~~~~~~~~~~~~~~
+
+The views and figures of this note remain those of release 1.0. The flow has changed since (run record "Closure 1"): the registers of the SRAM faces under the lower extrinsic banks now stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, and the ECO after routing extracts with the kit's max rules. The sign-off run of commit 0f3d2f4 cleared the antennas, the capacitance at the read pins and recovery, and left setup (-0.254 ns on 38 ends), slew at all three corners (mostly on the uplink bus's repeaters, inside the block), the trunk report (0.50 of 134.1 mm), the middle band's density (72.9%) and two marks of the kit's DRC, which commit fa3b9a1 addresses. No new release was made and ``make handoff`` was not run on these layouts, so the top should keep to release 1.0's views.
+
 Pins
 ----
 

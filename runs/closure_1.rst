@@ -239,8 +239,42 @@ row had been taken out on closure-e's evidence.
   where the gap's rows ran on into the end strip's rows, which the ring
   had cut at other heights, so that their n-wells met in steps. The gap
   windows now end at the bank's own width, so the ring keeps its full
-  15 um at both ends of each gap (commit after 0f3d2f4); that layout's
-  quick runs are below.
+  15 um at both ends of each gap (commit fa3b9a1); that layout's quick
+  runs are below.
+
+The layout of commit fa3b9a1
+----------------------------
+
+The flow of commit fa3b9a1 ran from a clean clone twice, at eight threads
+(closure-f) and at four (closure-k), and gave the same layout, with the
+same figures at every step. Quick sign-off runs on it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        40 of 42 items passed
+         fail recovery/func/ss_100C_1v60: -0.3754 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q
+              to u_soft_buffer.g_process[1].g_bank[3].u_soft.csb1_q$_DFF_PP1_/SET_B; 5 of 2204 endpoints miss
+         fail setup/func/ss_100C_1v60: -0.37056 ns (at least 0), u_turbo.block_size[3]$_DFFE_PP0P_/Q
+              to u_turbo.u_crc.remainder[5]$_DFFE_PP0P_/D; 82 of 65910 endpoints miss, by 11.83 ns in all
+
+The kit's DRC is clean again. Electrical passed apart from the pending
+rows of 0f3d2f4's slew, which found nothing: no pin over a slew or
+capacitance limit at any corner, so the uplink bus's detours of 0f3d2f4
+did not come back in this placement, and the cause named there stays
+unproven. Recovery at the far corner failed again (-0.375 ns on 5 ends),
+as in route-6, and setup came out worse than at 0f3d2f4. The route check
+read -0.470 ns on the flow's extraction, the trunk report 0.62 of 128.1 mm,
+the floorplan check 73.1% in the middle band. LVS, power, IR, routing,
+clocks and the other sign-off checks were not run on this layout, and it
+was not recorded; ``signoff/pending`` holds its figures.
+
+The two placements of the frozen netlist (0f3d2f4 and fa3b9a1) differ only
+in the gap windows' width and moved setup by 0.12 ns, recovery by 0.4 ns
+and slew from 97 pins to none. Single runs decide little here; the next
+work is setup and recovery on the ECO's own extraction, which read both
+about 0.2 to 0.3 ns worse than sign-off and still ended short.
 
 What was not run
 ----------------

@@ -66,3 +66,6 @@ closure-d,detailed route with ECO,4,3116 x 1948,86128,-0.428,-14.41,-0.976,22465
 closure-e,detailed route with ECO,4,3116 x 1948,86128,0.101,0,0.076,19250,0,1.503,closure_1.rst
 closure-h,detailed route with ECO,4,3116 x 1948,86128,0.189,0,0.076,19250,0,1.503,closure_1.rst
 closure-g,detailed route with ECO (not signed off),4,3116 x 1948,86128,,,,,0,,closure_1.rst
+eco-r,second ECO on the 0f3d2f4 database,4,3116 x 1948,91073,,,,,0,,closure_1.rst
+signoff-0f3d2f4,sign-off run with --record,4,3116 x 1948,91073,-0.254,-3.93,0.068,13380,0,1.504,closure_1.rst
+closure-f,detailed route with ECO (commit fa3b9a1),4,3116 x 1948,91073,-0.371,-11.83,0.100,,0,,closure_1.rst
