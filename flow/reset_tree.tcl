@@ -163,10 +163,113 @@ if {$inverted ne ""} {
   set inverted_count [llength [$inverted getITerms]]
   reset_tree $inverted reset_tree_inverted $dbu
 }
+# Repeaters on the long nets of the tree. A tree net whose load stands
+# farther than the reach from its driver gets, for that load, a chain of
+# buf_16 from beside the driver along the L-shaped way to the load, one
+# each reach, so that no net of the tree carries more than the reach of
+# wire to a far load. Left to repair, the nets at the top of the tree were
+# buffered in four passes, each cutting the wire between the last one's
+# repeaters again: on the layout of commit fa3b9a1 the root net alone had
+# 20 repeaters, 37 cells from the synchronizer to the SRAM select
+# registers at the south-east corner, 8.4 ns of buffers on 3.7 mm, and
+# recovery missed there by 0.38 ns.
+set reach 600
+proc pin_point {iterm dbu} {
+  lassign [pin_entry $iterm $dbu] x y
+  list $x $y
+}
+proc way_point {from to distance} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set dx [expr {abs($tx - $fx)}]
+  if {$distance <= $dx} {
+    return [list [expr {$fx + ($tx >= $fx ? $distance : -$distance)}] $fy]
+  }
+  set rest [expr {$distance - $dx}]
+  list $tx [expr {$fy + ($ty >= $fy ? $rest : -$rest)}]
+}
+proc repeat_far_loads {net reach dbu prefix} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq ""} { return 0 }
+  set from [pin_point $driver $dbu]
+  set added 0
+  foreach load $loads {
+    set to [pin_point $load $dbu]
+    set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {$distance <= $reach} continue
+    # Places from beside the driver, one each reach, the last within the
+    # reach of the load; inserted from the load backwards
+    set places {}
+    for {set step 0} {$step * $reach < $distance - $reach} {incr step} {
+      lappend places [way_point $from $to [expr {$step * $reach}]]
+    }
+    set pin $load
+    foreach place [lreverse $places] {
+      set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [get_pins $name] -location $place \
+        -buffer_name ${prefix}_repeater -net_name ${prefix}_repeater_net
+      set new_net [$pin getNet]
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} { set pin [[$iterm getInst] findITerm A] }
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+# Nets of the tree from the root down, with their level: the leaf nets, at
+# the registers, are those whose loads are no buffers of the tree
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match reset_tree* [$inst getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend below [$out getNet] }
+        }
+      }
+    }
+    lappend nets [list $net [expr {[llength $below] > 0}]]
+    lappend pending {*}$below
+  }
+  return $nets
+}
+
+set repeaters 0
+set held 0
+foreach top [concat [list $root] [expr {$inverted ne "" ? [list $inverted] : {}}]] {
+  foreach entry [tree_nets $top] {
+    lassign $entry net above_leaves
+    if {$above_leaves} {
+      incr repeaters [repeat_far_loads $net $reach $dbu reset_tree]
+    }
+  }
+}
 # Repair would take the tree's buffers out again and rebuild the chain, so
-# they are kept. Their nets stay open to repair, which may add repeaters.
+# they are kept, and the nets above the leaves, whose wire the repeaters
+# bound, are kept from repair too. The leaf nets stay open to repair.
 foreach inst [$block getInsts] {
   if {[string match reset_tree* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+foreach top [concat [list $root] [expr {$inverted ne "" ? [list $inverted] : {}}]] {
+  foreach entry [tree_nets $top] {
+    lassign $entry net above_leaves
+    if {$above_leaves} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+}
 utl::info FLW 954 "reset tree: [llength $chain] buffers and inverters taken out, [llength $sinks] sinks\
-  ($inverted_count inverted), $levels levels"
+  ($inverted_count inverted), $levels levels, $repeaters repeaters, $held nets above the leaves kept from repair"
