@@ -8,6 +8,10 @@ read_sdc $::env(NRX_ROUTE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Later clocks for capture registers that the derates on the tree make
+# miss, where their own paths out have time in hand
+source [file join [file dirname [info script]] useful_skew.tcl]
+
 repair_timing_helper
 repair_design_helper
 detailed_placement
