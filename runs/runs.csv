@@ -69,3 +69,16 @@ closure-g,detailed route with ECO (not signed off),4,3116 x 1948,86128,,,,,0,,cl
 eco-r,second ECO on the 0f3d2f4 database,4,3116 x 1948,91073,,,,,0,,closure_1.rst
 signoff-0f3d2f4,sign-off run with --record,4,3116 x 1948,91073,-0.254,-3.93,0.068,13380,0,1.504,closure_1.rst
 closure-f,detailed route with ECO (commit fa3b9a1),4,3116 x 1948,91073,-0.371,-11.83,0.100,,0,,closure_1.rst
+r1,detailed route with ECO (core reset tree with its own repeaters),4,3116 x 1948,91073,-0.575,-10.73,0.122,,,,closure_2.rst
+r2,detailed route with ECO (r1 and clock skew limit 0.50 ns),4,3116 x 1948,91073,-0.200,-1.93,0.112,,,,closure_2.rst
+r3,detailed route with ECO (r1 and area price 20 in the ECO; not signed off),4,3116 x 1948,91073,,,,,,,closure_2.rst
+r4,detailed route with ECO (r2 and area price 20 from the tree step and setup margin 0.2 ns),4,3116 x 1948,91073,-0.546,-4.38,0.095,,,,closure_2.rst
+r5,ECO on r2's route (effort high; not signed off),4,3116 x 1948,91073,,,,,,,closure_2.rst
+r6,ECO on r2's route (area price 20; not signed off),4,3116 x 1948,91073,,,,,,,closure_2.rst
+r7,detailed route with ECO (r2 and useful skew by buffers on leaf nets),4,3116 x 1948,91073,0.105,0,0.109,,0,,closure_2.rst
+r8,detailed route with ECO (r2 and useful skew on clkbuf_4 leaves of their own),4,3116 x 1948,91073,0.135,0,0.129,,,,closure_2.rst
+r9,detailed route with ECO (r2 and useful skew on copies of the leaf cells),4,3116 x 1948,91073,0.087,0,0.120,,0,,closure_2.rst
+r10,detailed route with ECO (r9 and a last repair of the limits alone),4,3116 x 1948,91073,0.084,0,0.113,,0,,closure_2.rst
+r11,detailed route with ECO (r10 and reset repeaters every 400 um),4,3116 x 1948,91073,,,,,,,closure_2.rst
+r12,detailed route with ECO (r10 and all reset nets open to the last repair),4,3116 x 1948,91073,-0.115,-0.22,0.113,,,,closure_2.rst
+r13,detailed route with ECO (r10 and the reset nets over 0.60 ns opened and long-net drivers sized up),4,3116 x 1948,91073,0.083,0,0.113,,0,,closure_2.rst
