@@ -143,8 +143,29 @@ over the ECO's routes), and the layout tool has no option that forbids it.
 The pieces on met1 and met2 are the router's access to the cells' pins.
 Both stay open in ``signoff/pending``.
 
-The sign-off run of this round's last commit is recorded in
-runs/signoff.csv and summed up in the README.
+Sign-off of commit 743cd46
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 ROUTE_THREADS=4`` from
+a clean clone beside the project, synthesis included, 56 minutes. Its
+layout is that of r13 (the same tree, reset tree, ECO log lines and trunk
+figures). From its summary::
+
+    PASS  electrical   19 of 19 items passed, 484 s
+    PASS  slack        42 of 42 items passed, 492 s
+    PASS  clocks       16 of 16 items passed, 849 s
+    PASS  lvs          11 of 11 items passed, 1557 s
+    PASS  drc          3 of 3 items passed, 2451 s
+    figures: ... setup_slack_ns=0.083396 hold_slack_ns=0.1129 ...
+    SIGNOFF PASS nrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks beside it: route check pass (setup +0.021 ns on the
+flow's extraction, no router violation), layout findings pass (core_clk's
+475 port registers within -0.142 to +0.121 ns of the mean arrival), scan
+shift, four-state reset and uplink simulations of the routed netlist pass,
+derates pass, routed equivalence EQUIVALENT; the floorplan check passes
+with its density row open (73.1%), and the trunk report fails (0.93 mm of
+131.4 mm), so the target ends in a failure. Figures in runs/signoff.csv.
 
 Repair settings that did not help
 ---------------------------------

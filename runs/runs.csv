@@ -82,3 +82,4 @@ r10,detailed route with ECO (r9 and a last repair of the limits alone),4,3116 x 
 r11,detailed route with ECO (r10 and reset repeaters every 400 um),4,3116 x 1948,91073,,,,,,,closure_2.rst
 r12,detailed route with ECO (r10 and all reset nets open to the last repair),4,3116 x 1948,91073,-0.115,-0.22,0.113,,,,closure_2.rst
 r13,detailed route with ECO (r10 and the reset nets over 0.60 ns opened and long-net drivers sized up),4,3116 x 1948,91073,0.083,0,0.113,,0,,closure_2.rst
+signoff-743cd46,sign-off run with --record,4,3116 x 1948,91060,0.083,0,0.113,,0,1.498,closure_2.rst
