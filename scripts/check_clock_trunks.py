@@ -15,25 +15,55 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref"
 LIBERTY = [KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib",
            KIT / "sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib",
            KIT / "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"]
-TECH_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef"
+PLATFORM_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/sky130hd/lef"
+TECH_LEF = PLATFORM_LEF / "sky130_fd_sc_hd.tlef"
+CELL_LEFS = [PLATFORM_LEF / "sky130_fd_sc_hd_merged.lef"] + \
+    sorted((KIT / "sky130_sram_macros/lef").glob("sky130_sram_*.lef"))
 CLOCKS = ["core_clk", "ring_clk"]
 TRUNK_LAYERS = ["met3", "met4"]
+ACCESS_LAYER = "met2"
 
 
-def layer_widths(path):
-    """Default (minimum) width of each routing layer in the technology LEF."""
-    widths, layer = {}, None
+def layer_values(path, keyword):
+    """First value of a keyword (WIDTH, PITCH) of each layer in the technology LEF."""
+    values, layer = {}, None
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
         if match:
             layer = match.group(1)
             continue
-        match = re.match(r"\s*WIDTH\s+([0-9.]+)\s*;", line)
-        if layer and match and layer not in widths:
-            widths[layer] = float(match.group(1))
+        match = re.match(rf"\s*{keyword}\s+([0-9.]+)\s*(?:[0-9.]+\s*)?;", line)
+        if layer and match and layer not in values:
+            values[layer] = float(match.group(1))
         if re.match(r"\s*END\s+\S+", line):
             layer = None
-    return widths
+    return values
+
+
+def layer_widths(path):
+    """Default (minimum) width of each routing layer in the technology LEF."""
+    return layer_values(path, "WIDTH")
+
+
+def cell_sizes(paths):
+    """Width and height of each cell and macro in the LEF files."""
+    sizes = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise CheckError(f"missing LEF {path}")
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                macro = match.group(1)
+                continue
+            match = re.match(r"\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", line)
+            if macro and match:
+                sizes[macro] = (float(match.group(1)), float(match.group(2)))
+                macro = None
+    if not sizes:
+        raise CheckError(f"no cell size in {', '.join(str(path) for path in paths)}")
+    return sizes
 
 
 def statements(lines):
@@ -53,6 +83,7 @@ class Def:
             raise CheckError(f"missing DEF {self.path}")
         self.units = None
         self.components = {}
+        self.placements = {}
         self.pins = {}
         self.nets = {}
         self.special = {}
@@ -85,6 +116,22 @@ class Def:
             words = entry.split()
             if words[0] == "-":
                 self.components[words[1]] = words[2]
+                match = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+                if match:
+                    self.placements[words[1]] = (int(match.group(1)), int(match.group(2)), match.group(3))
+
+    def outline(self, instance, sizes):
+        """Box of a placed instance in microns: x0, y0, x1, y1."""
+        if instance not in self.placements:
+            raise CheckError(f"component {instance} is not placed")
+        master = self.components[instance]
+        if master not in sizes:
+            raise CheckError(f"cell {master} of {instance} is in no LEF given")
+        x, y, orientation = self.placements[instance]
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x / self.units, y / self.units, x / self.units + width, y / self.units + height)
 
     def _pins(self, entries):
         for entry in entries:
@@ -126,7 +173,7 @@ def connections(text):
 
 
 def wires(words, units, layer_width, rules):
-    """(layer, width, length) of each wire segment, vias and patches left out."""
+    """(layer, width, length, box) of each wire segment, vias and patches left out; the box in microns."""
     rule = None
     if "NONDEFAULTRULE" in words:
         rule = words[words.index("NONDEFAULTRULE") + 1]
@@ -176,7 +223,9 @@ def wires(words, units, layer_width, rules):
                         else:
                             width_used = width
                         if length > 0:
-                            found.append((layer, width_used, length))
+                            box = (min(x, points[-1][0]) / units, min(y, points[-1][1]) / units,
+                                   max(x, points[-1][0]) / units, max(y, points[-1][1]) / units)
+                            found.append((layer, width_used, length, box))
                     else:
                         x, y = int(x), int(y)
                     points.append((x, y))
@@ -251,6 +300,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of nrx")
     parser.add_argument("--report", default=str(ROOT / "build/checks/clock_trunks.txt"))
     parser.add_argument("--tech-lef", default=str(TECH_LEF))
+    parser.add_argument("--cell-lef", action="append",
+                        help="LEF with the sizes of the cells and macros (default the kit's cells and SRAMs)")
     parser.add_argument("--clock", action="append", help=f"clock ports (default {' and '.join(CLOCKS)})")
     args = parser.parse_args()
     clocks = args.clock or CLOCKS
@@ -260,20 +311,33 @@ def main():
         for layer in TRUNK_LAYERS:
             if layer not in minimum:
                 raise CheckError(f"no width of {layer} in {args.tech_lef}")
+        pitches = layer_values(args.tech_lef, "PITCH")
+        if ACCESS_LAYER not in pitches:
+            raise CheckError(f"no pitch of {ACCESS_LAYER} in {args.tech_lef}")
+        margin = pitches[ACCESS_LAYER]
+        sizes = cell_sizes(args.cell_lef or CELL_LEFS)
         design = Def(args.def_file)
         trunks = find_trunks(design, read_liberty(LIBERTY), clocks)
         if not trunks:
             raise CheckError("no clock net drives a buffer or gate")
 
-        # Wires of each trunk net, summed by layer and width
+        # Wires of each trunk net, summed by layer, width and kind. A piece
+        # that lies wholly within the outline of a cell on the net, widened
+        # by one track of the access layer, is the way into that cell's pin
+        # (the cells' pins are on li1, reached through met1 and met2); any
+        # other wire is trunk and must keep the rule.
         rule = ", ".join(f"{layer} {2 * minimum[layer]:.2f} um" for layer in TRUNK_LAYERS)
         lines = [f"Clock trunk nets of {design.path.name}. Every wire must be on {' or '.join(TRUNK_LAYERS)} "
-                 f"at twice the minimum width ({rule}). Vias and patches are not wires.", ""]
+                 f"at twice the minimum width ({rule}). Vias and patches are not wires. A wire wholly within "
+                 f"the outline of a cell on the net, widened by {margin:.2f} um (one {ACCESS_LAYER} track), "
+                 f"is the way into that cell's pin and is listed as 'pin'.", ""]
         column = max(len(clock) for clock in clocks) + 2
         header = (f"{'clock':<{column}} {'level':>5} {'relays':>6} {'leaves':>6}  {'layer':<5} {'width um':>8} "
                   f"{'length um':>9}  {'result':<6} net")
         lines += [header, "-" * len(header)]
         broken = unrouted = 0
+        off_rule, access = defaultdict(float), defaultdict(float)
+        access_pieces = 0
         for clock, level, net, relayed, leaves in trunks:
             start = f"{clock:<{column}} {level:>5} {relayed:>6} {leaves:>6}  "
             found = wires(words_of(design.nets[net]), design.units, minimum, design.rules)
@@ -283,16 +347,30 @@ def main():
                 unrouted += 1
                 lines.append(f"{start}{'-':<5} {'-':>8} {'-':>9}  {'FAIL':<6} {net} (no wires)")
                 continue
+            outlines = [design.outline(instance, sizes) for instance, _ in connections(design.nets[net])
+                        if instance != "PIN"]
             totals = defaultdict(float)
-            for layer, width, length in found:
-                totals[(layer, width)] += length
-            for (layer, width), length in sorted(totals.items(), key=lambda item: (item[0][0], item[0][1] or 0)):
+            for layer, width, length, box in found:
+                inside = any(cell[0] - margin <= box[0] and box[2] <= cell[2] + margin and
+                             cell[1] - margin <= box[1] and box[3] <= cell[3] + margin for cell in outlines)
                 good = layer in TRUNK_LAYERS and width is not None and width >= 2 * minimum[layer] - 1e-6
-                broken += not good
+                kind = "ok" if good else "pin" if inside else "FAIL"
+                totals[(layer, width, kind)] += length
+                if kind == "pin":
+                    access[layer] += length
+                    access_pieces += 1
+                elif kind == "FAIL":
+                    off_rule[layer] += length
+            for (layer, width, kind), length in sorted(totals.items(),
+                                                       key=lambda item: (item[0][0], item[0][1] or 0, item[0][2])):
+                broken += kind == "FAIL"
                 shown = f"{width:.3f}" if width is not None else "?"
-                lines.append(f"{start}{layer:<5} {shown:>8} {length:>9.1f}  {'ok' if good else 'FAIL':<6} {net}")
+                lines.append(f"{start}{layer:<5} {shown:>8} {length:>9.1f}  {kind:<6} {net}")
+        by_layer = lambda lengths: ", ".join(f"{layer} {lengths[layer]:.1f}" for layer in sorted(lengths)) or "none"
         lines += ["", f"{len(trunks)} trunk nets, {broken} wire groups breaking the rule, "
-                      f"{unrouted} nets without wires"]
+                      f"{unrouted} nets without wires",
+                  f"wire off the rule, um: {by_layer(off_rule)}",
+                  f"ways into pins, {access_pieces} pieces, um: {by_layer(access)}"]
     except CheckError as error:
         print(f"FAIL clock trunk report cannot run: {error}")
         sys.exit(1)

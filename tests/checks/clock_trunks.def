@@ -1,4 +1,6 @@
-# Routed sample of two clock trees for the trunk report and its negative run
+# Routed sample of two clock trees for the trunk report and its negative run.
+# Three short pieces on met1 and met2 lead into the root and leaf buffers'
+# pins, the last just outside east_buffer's outline.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -40,14 +42,17 @@ NETS 7 ;
     - core_clk ( PIN core_clk ) ( root_buffer A ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED met4 ( 50000 120000 ) ( 50000 91000 ) M3M4_PR
-      NEW met3 ( 50000 91000 ) ( 48500 91000 ) M2M3_PR ;
+      NEW met3 ( 50000 91000 ) ( 48500 91000 ) M2M3_PR
+      NEW met2 TAPER ( 48500 91000 ) ( 48500 91200 ) M1M2_PR ;
     - core_trunk ( root_buffer X ) ( west_buffer A ) ( east_buffer A ) ( engine_gate CLK ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED met4 ( 49500 91000 ) ( 49500 80000 ) M3M4_PR
       NEW met3 ( 20000 80000 ) ( 80000 80000 )
       NEW met4 ( 20000 80000 ) ( 20000 41000 ) M3M4_PR
       NEW met4 ( 80000 80000 ) ( 80000 41000 ) M3M4_PR
-      NEW met4 ( 50000 80000 ) ( 50000 41000 ) M3M4_PR ;
+      NEW met4 ( 50000 80000 ) ( 50000 41000 ) M3M4_PR
+      NEW met1 TAPER ( 20500 41000 ) ( 20500 41500 )
+      NEW met1 TAPER ( 85200 41000 ) ( 85400 41000 ) ;
     - west_leaf ( west_buffer X ) ( west_flop CLK ) + USE CLOCK
       + ROUTED met1 ( 20500 40000 ) ( 18200 30500 ) ;
     - east_leaf ( east_buffer X ) ( east_flop CLK ) + USE CLOCK
