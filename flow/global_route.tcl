@@ -19,6 +19,29 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
+# met3 tracks half a pitch off the kit's, so that one track of each row
+# runs midway between the rails. The grid's met4 stripes join the met1
+# rails through via stacks whose met3 pads (0.33 um high, 1.6 um wide) sit
+# on every rail under a stripe, the two stripes of a pair under alternate
+# rails. A met3 wire that crosses a pair must keep out of 0.615 um from a
+# rail at the default rule, and out of 1.065 um at the clock trunks' double
+# width and spacing. On the kit's tracks (0.34, 1.02, 1.70 and 2.38 um from
+# a rail) two of the four tracks of a row cross a pair, and no trunk can
+# cross on a track: in run r13, 90 of the 106 pieces of trunk wire that
+# the router wrote at single width (TAPER) on met3 lay at stripe crossings.
+# At 0, 0.68, 1.36 and 2.04 um three tracks cross, and a trunk crosses on
+# the middle one.
+set met3 [[ord::get_db_tech] findLayer met3]
+set row [lindex [[ord::get_db_block] getRows] 0]
+set row_height [[$row getSite] getHeight]
+set pitch [$met3 getPitchY]
+set offset [expr {([lindex [$row getOrigin] 1] + $row_height / 2) % $pitch}]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $met3]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+make_tracks met3 -x_offset [expr {double([$met3 getOffsetX]) / $units}] -x_pitch [expr {double([$met3 getPitchX]) / $units}] \
+  -y_offset [expr {double($offset) / $units}] -y_pitch [expr {double($pitch) / $units}]
+utl::info FLW 992 "met3 tracks from [expr {double($offset) / $units}] um at a pitch of [expr {double($pitch) / $units}] um"
+
 set_global_routing_layer_adjustment met1 0.41
 set_global_routing_layer_adjustment met2 0.26
 set_global_routing_layer_adjustment met3 0.20
