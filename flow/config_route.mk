@@ -31,6 +31,7 @@ export NRX_ROUTE_SDC          = $(NRX_ROOT)/constraints/func.sdc
 # of the layout.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL  = $(NRX_ROOT)/flow/global_route.tcl
+export NRX_HIDDEN_CONTACTS   = $(NRX_BUILD)/hidden_contacts.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(NRX_ROOT)/flow/antenna.tcl
 

@@ -37,7 +37,15 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl flow/paddi
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl $(NRX_NET_LAYERS_TCL)
+# Contacts of the kit's cell layouts that its LEF leaves out, made into
+# obstructions of their cells by the global-route hook
+HIDDEN_CONTACTS := $(FLOW_BUILD)/hidden_contacts.tcl
+
+$(HIDDEN_CONTACTS): scripts/hidden_contacts.py
+	$(KLAYOUT_PYTHON) scripts/hidden_contacts.py --gds $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --out $@
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl $(NRX_NET_LAYERS_TCL) $(HIDDEN_CONTACTS)
 	$(ROUTE_ORFS) do-5_1_grt
 
 route: $(ROUTE_RESULTS)/5_route.odb
