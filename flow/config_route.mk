@@ -31,7 +31,6 @@ export NRX_ROUTE_SDC          = $(NRX_ROOT)/constraints/func.sdc
 # of the layout.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL  = $(NRX_ROOT)/flow/global_route.tcl
-export NRX_HIDDEN_CONTACTS   = $(NRX_BUILD)/hidden_contacts.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(NRX_ROOT)/flow/antenna.tcl
 
@@ -40,3 +39,7 @@ export POST_GLOBAL_ROUTE_TCL = $(NRX_ROOT)/flow/antenna.tcl
 # counts those that are left.
 export DETAILED_ROUTE_ARGS          = -droute_time_limit 1200 -verbose 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The cells' hidden contacts (flow/route.mk) and the script that makes them
+# obstructions, for the end of the ECO
+export NRX_HIDDEN_CONTACTS     = $(NRX_BUILD)/hidden_contacts.tcl
+export NRX_HIDDEN_CONTACTS_TCL = $(NRX_ROOT)/flow/hidden_contacts.tcl

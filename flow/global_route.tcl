@@ -19,29 +19,6 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
-# Contacts that the kit's cell layouts hold and its LEF leaves out
-# (scripts/hidden_contacts.py), added to their cells as obstructions on
-# mcon, so that the router puts no contact of its own beside one: on the
-# layout of commit 0eecd7b a router contact on an sdfstp_1's SET_B merged
-# with the cell's own into one contact longer than the kit's rule ct.1_b
-# allows.
-if {![info exists ::env(NRX_HIDDEN_CONTACTS)] || ![file exists $::env(NRX_HIDDEN_CONTACTS)]} {
-  utl::error FLW 996 "no file of the cells' hidden contacts (NRX_HIDDEN_CONTACTS)"
-}
-proc nrx_cell_contact {name x0 y0 x1 y1} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 997 "no cell $name for its hidden contact"
-  }
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  odb::dbBox_create $master [[ord::get_db_tech] findLayer mcon] \
-    [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
-  incr ::nrx_hidden_contacts
-}
-set ::nrx_hidden_contacts 0
-source $::env(NRX_HIDDEN_CONTACTS)
-utl::info FLW 998 "$::nrx_hidden_contacts hidden contacts of the cells made obstructions"
-
 # met3 tracks half a pitch off the kit's, so that one track of each row
 # runs midway between the rails. The grid's met4 stripes join the met1
 # rails through via stacks whose met3 pads (0.33 um high, 1.6 um wide) sit

@@ -38,19 +38,20 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl flow/paddi
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
 # Contacts of the kit's cell layouts that its LEF leaves out, made into
-# obstructions of their cells by the global-route hook
+# obstructions of their cells at the end of the ECO on the routed database
 HIDDEN_CONTACTS := $(FLOW_BUILD)/hidden_contacts.tcl
 
 $(HIDDEN_CONTACTS): scripts/hidden_contacts.py
 	$(KLAYOUT_PYTHON) scripts/hidden_contacts.py --gds $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --out $@
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl $(NRX_NET_LAYERS_TCL) $(HIDDEN_CONTACTS)
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/padding.tcl flow/antenna.tcl $(NRX_NET_LAYERS_TCL)
 	$(ROUTE_ORFS) do-5_1_grt
 
 route: $(ROUTE_RESULTS)/5_route.odb
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL) $(NRX_NET_LAYERS_TCL)
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL) $(NRX_NET_LAYERS_TCL) \
+		$(HIDDEN_CONTACTS) flow/hidden_contacts.tcl
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics, then the GDS merged with the
