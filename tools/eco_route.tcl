@@ -102,3 +102,10 @@ if {[llength $sized]} {
   detailed_route -droute_time_limit 900
 }
 utl::info FLW 983 "drivers of long nets sized up for slew: [llength $sized] [lmap entry $sized { lindex $entry 2 }]"
+
+# The cells' hidden contacts as obstructions (flow/hidden_contacts.tcl),
+# then a detailed route that mends the router's contacts that break the
+# spacing to them, and nothing else: on r15's database it found one and
+# rerouted that net alone (run r22, runs/closure_3.rst).
+source $::env(NRX_HIDDEN_CONTACTS_TCL)
+detailed_route -droute_time_limit 900
