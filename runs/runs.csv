@@ -82,4 +82,16 @@ r10,detailed route with ECO (r9 and a last repair of the limits alone),4,3116 x 
 r11,detailed route with ECO (r10 and reset repeaters every 400 um),4,3116 x 1948,91073,,,,,,,closure_2.rst
 r12,detailed route with ECO (r10 and all reset nets open to the last repair),4,3116 x 1948,91073,-0.115,-0.22,0.113,,,,closure_2.rst
 r13,detailed route with ECO (r10 and the reset nets over 0.60 ns opened and long-net drivers sized up),4,3116 x 1948,91073,0.083,0,0.113,,0,,closure_2.rst
+r14,detailed route with ECO (r13 and the trunk nets routed first by the router's own option),4,3116 x 1948,91073,0.083,0,0.113,,0,,closure_3.rst
+r15,detailed route with ECO (r13 and met3 tracks half a pitch off the kit's),4,3116 x 1948,91073,0.254,0,0.098,12350,0,,closure_3.rst
+r16,detailed route with ECO (r15 and a length bound on every trunk net),4,3116 x 1948,91073,,,,,0,,closure_3.rst
+r17,trunk nets routed again on r15's routed database,4,3116 x 1948,91073,,,,,0,,closure_3.rst
+r18,detailed route with ECO (r15 and the grid's via stacks to met1 thinned),4,3116 x 1948,91073,-0.247,,0.146,9990,0,,closure_3.rst
+r19,detailed route with ECO (r13 with the router's seed at 1),4,3116 x 1948,91073,,,,,0,,closure_3.rst
+r20,detailed route with ECO (r15 with the router's seed at 1),4,3116 x 1948,91073,,,,,0,,closure_3.rst
+r21,detailed route with ECO (r15 and the cells' hidden contacts as obstructions before global routing),4,3116 x 1948,91073,0.214,0,0.115,,0,,closure_3.rst
+r22,detailed route with ECO (r21 and an unjudged repair_design at the end of the ECO),4,3116 x 1948,91073,0.117,0,0.082,,0,,closure_3.rst
+r23,detailed route with ECO (r15 and the cells' hidden contacts as obstructions at the end of the ECO),4,3116 x 1948,91073,0.254,0,0.098,,0,,closure_3.rst
 signoff-743cd46,sign-off run with --record,4,3116 x 1948,91060,0.083,0,0.113,,0,1.498,closure_2.rst
+signoff-0eecd7b,sign-off run with --record (the kit's DRC failed at one contact),4,3116 x 1948,91060,0.254,0,0.098,,0,1.508,closure_3.rst
+signoff-6f72507,sign-off run with --record,4,3116 x 1948,91060,0.254,0,0.098,,0,1.508,closure_3.rst
