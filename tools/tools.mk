@@ -36,8 +36,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/
 # Reference of the RTL and the equivalence job for the synthesized netlist
 EQ_DIR := $(SYNTH_DIR)/eq
 
-.PHONY: eqcheck-synth
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth
+equivalence-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top nrx -G ENGINES=$(ENGINES) \
 		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -54,8 +54,8 @@ eqcheck-synth: $(SYNTH_NETLIST)
 # scan_en held at 0 and the scan outputs taken off both designs
 PLACE_EQ_DIR := build/flow/eq_place
 
-.PHONY: eqcheck-place
-eqcheck-place: build/flow/nrx_placed.def
+.PHONY: equivalence-place
+equivalence-place: build/flow/nrx_placed.def
 	rm -rf $(PLACE_EQ_DIR) && mkdir -p $(PLACE_EQ_DIR)/in
 	NRX_ODB=$(abspath build/flow/orfs/results/sky130hd/nrx/base/3_6_place_repair_timing.odb) \
 		NRX_NETLIST=$(PLACE_EQ_DIR)/placed.v $(PNR_SHELL) flow/write_netlist.tcl
@@ -73,8 +73,8 @@ eqcheck-place: build/flow/nrx_placed.def
 # Fill, decap, tap and antenna diode cells have no logic and are ignored.
 ROUTE_EQ_DIR := build/route/eq_route
 
-.PHONY: eqcheck-route
-eqcheck-route: finish
+.PHONY: equivalence-route
+equivalence-route: finish
 	rm -rf $(ROUTE_EQ_DIR) && mkdir -p $(ROUTE_EQ_DIR)/in
 	NRX_ODB=$(abspath $(ROUTE_RESULTS)/6_final.odb) \
 		NRX_NETLIST=$(ROUTE_EQ_DIR)/routed.v $(PNR_SHELL) flow/write_netlist.tcl
