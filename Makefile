@@ -87,7 +87,7 @@ ci:
 	$(MAKE) checks
 	$(MAKE) finish ROUTE_THREADS=8
 	$(MAKE) route-check route-check-bad ROUTE_THREADS=8
-	$(MAKE) eqcheck-route
+	$(MAKE) equivalence-route
 
 clean:
 	rm -rf build/*

@@ -169,7 +169,7 @@ signoff:
 	$(MAKE) routed-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-derates || status=1; \
-	$(MAKE) eqcheck-route || status=1; \
+	$(MAKE) equivalence-route || status=1; \
 	exit $$status
 
 # Layout findings of the design review on the routed design: SRAM address
