@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--subframes", type=int, default=16)
     parser.add_argument("--snr", type=float, default=12.0)
     parser.add_argument("--seed", type=int, default=4)
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--corrupt", action="store_true", help="change one expected value; the check must fail")
     parser.add_argument("--name", default="chain")
     args = parser.parse_args()

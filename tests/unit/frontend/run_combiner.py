@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stall", type=int, default=0)
     parser.add_argument("--corrupt", action="store_true", help="change one expected value; the check must fail")
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--name", default="combiner")
     args = parser.parse_args()
 

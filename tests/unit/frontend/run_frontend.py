@@ -130,7 +130,7 @@ def main():
     parser.add_argument("--settle", type=int, default=20)
     parser.add_argument("--unit", action="store_true", help="unit coefficients on both ports")
     parser.add_argument("--corrupt", action="store_true", help="change one expected value; the check must fail")
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--name", default="default")
     args = parser.parse_args()
 

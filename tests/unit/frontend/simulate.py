@@ -4,6 +4,8 @@ import os
 import pathlib
 import subprocess
 
+FOUR_STATE = pathlib.Path(__file__).resolve().parents[3] / "tools" / "sim" / "fourstate_files.sh"
+
 
 def run(top, sources, plusargs, out, simulator="verilator", timeout=900):
     """Simulate top from sources; returns the finished process (stdout, returncode)."""
@@ -18,7 +20,7 @@ def run(top, sources, plusargs, out, simulator="verilator", timeout=900):
         command = [str(out / "obj" / ("V" + top))] + plusargs
     else:
         # The simulator is given real paths and runs in the real folder
-        command = ["poppy", "sim", "--top", top] + sources + plusargs
+        command = [str(FOUR_STATE), top] + sources + plusargs
     result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=out)
     (out / f"sim_{simulator}.log").write_text(result.stdout + result.stderr)
     return result
