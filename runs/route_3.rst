@@ -75,9 +75,9 @@ no macro is illegal, no supply pin is open, both grids are connected, and
 every net has wire. The check failed as it should on a copy of the
 constraints with one port misnamed (``make route-check-bad``).
 
-``make eqcheck-route`` proved the routed netlist equal to the RTL with
-scan_en at 0 (EQUIVALENT, 126,719 fill, decap, tap and diode cells
-ignored).
+The equivalence check (``make equivalence-route``) proved the routed
+netlist equal to the RTL with scan_en at 0 (EQUIVALENT, 126,719 fill,
+decap, tap and diode cells ignored).
 
 Layout findings of the review
 -----------------------------

@@ -123,7 +123,7 @@ Run on this database beside the sign-off, as ``make signoff`` runs them:
      - PASS but the middle band's density, 67.7% (limit 65%)
    * - Derates in every mode's SDC
      - PASS
-   * - Routed netlist against the RTL (eqcheck)
+   * - Equivalence check of the routed netlist against the RTL
      - EQUIVALENT
 
 Not run on this layout: an ECO. With the route unfinished there is nothing

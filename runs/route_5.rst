@@ -181,7 +181,7 @@ could not compare the lock there.
 Beside it: the route check passes with its pending rows (-1.206 ns setup on
 the flow's extraction, 462,058 router violations); the scan shift, the
 four-state run and the uplink check (structure and three cycles) pass on the
-routed netlist; eqcheck proves the routed netlist equal to the RTL; the
+routed netlist; the equivalence check proves it equal to the RTL; the
 floorplan check passes but for the middle band's 67.6%; the derates pass.
 The trunk report fails (8.9 mm of met1 and met2 on trunks in the overflow),
 and so do the layout findings: DR6 (0.413 ns at most) and DR11 (+1.945 ns
