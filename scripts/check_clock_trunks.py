@@ -295,6 +295,28 @@ def find_trunks(design, cells, clocks):
     return trunks
 
 
+def trunk_pieces(design, net, minimum, sizes, margin):
+    """(layer, width, length, box, kind) of each wire of a trunk net, kind ok, pin or FAIL.
+
+    A piece that lies wholly within the outline of a cell on the net, widened
+    by one track of the access layer, is the way into that cell's pin (the
+    cells' pins are on li1, reached through met1 and met2); any other wire is
+    trunk and must keep the rule.
+    """
+    found = wires(words_of(design.nets[net]), design.units, minimum, design.rules)
+    if net in design.special:
+        found += wires(words_of(design.special[net]), design.units, minimum, design.rules)
+    outlines = [design.outline(instance, sizes) for instance, _ in connections(design.nets[net])
+                if instance != "PIN"]
+    pieces = []
+    for layer, width, length, box in found:
+        inside = any(cell[0] - margin <= box[0] and box[2] <= cell[2] + margin and
+                     cell[1] - margin <= box[1] and box[3] <= cell[3] + margin for cell in outlines)
+        good = layer in TRUNK_LAYERS and width is not None and width >= 2 * minimum[layer] - 1e-6
+        pieces.append((layer, width, length, box, "ok" if good else "pin" if inside else "FAIL"))
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of nrx")
@@ -321,11 +343,7 @@ def main():
         if not trunks:
             raise CheckError("no clock net drives a buffer or gate")
 
-        # Wires of each trunk net, summed by layer, width and kind. A piece
-        # that lies wholly within the outline of a cell on the net, widened
-        # by one track of the access layer, is the way into that cell's pin
-        # (the cells' pins are on li1, reached through met1 and met2); any
-        # other wire is trunk and must keep the rule.
+        # Wires of each trunk net, summed by layer, width and kind
         rule = ", ".join(f"{layer} {2 * minimum[layer]:.2f} um" for layer in TRUNK_LAYERS)
         lines = [f"Clock trunk nets of {design.path.name}. Every wire must be on {' or '.join(TRUNK_LAYERS)} "
                  f"at twice the minimum width ({rule}). Vias and patches are not wires. A wire wholly within "
@@ -340,21 +358,13 @@ def main():
         access_pieces = 0
         for clock, level, net, relayed, leaves in trunks:
             start = f"{clock:<{column}} {level:>5} {relayed:>6} {leaves:>6}  "
-            found = wires(words_of(design.nets[net]), design.units, minimum, design.rules)
-            if net in design.special:
-                found += wires(words_of(design.special[net]), design.units, minimum, design.rules)
+            found = trunk_pieces(design, net, minimum, sizes, margin)
             if not found:
                 unrouted += 1
                 lines.append(f"{start}{'-':<5} {'-':>8} {'-':>9}  {'FAIL':<6} {net} (no wires)")
                 continue
-            outlines = [design.outline(instance, sizes) for instance, _ in connections(design.nets[net])
-                        if instance != "PIN"]
             totals = defaultdict(float)
-            for layer, width, length, box in found:
-                inside = any(cell[0] - margin <= box[0] and box[2] <= cell[2] + margin and
-                             cell[1] - margin <= box[1] and box[3] <= cell[3] + margin for cell in outlines)
-                good = layer in TRUNK_LAYERS and width is not None and width >= 2 * minimum[layer] - 1e-6
-                kind = "ok" if good else "pin" if inside else "FAIL"
+            for layer, width, length, box, kind in found:
                 totals[(layer, width, kind)] += length
                 if kind == "pin":
                     access[layer] += length

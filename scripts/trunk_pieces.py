@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Clock trunk wire off the rule in a routed DEF, and the nets routed beside it, as Tcl for the trunk repair."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import check_clock_trunks as trunks
+from netlist import read_liberty
+from simulation import CheckError
+
+
+def overlaps(box, other):
+    return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of nrx")
+    parser.add_argument("--halo", type=float, required=True,
+                        help="distance in um round each piece off the rule within which other nets' wires count")
+    parser.add_argument("--out", required=True, help="Tcl file to write")
+    args = parser.parse_args()
+
+    try:
+        minimum = trunks.layer_widths(trunks.TECH_LEF)
+        margin = trunks.layer_values(trunks.TECH_LEF, "PITCH")[trunks.ACCESS_LAYER]
+        sizes = trunks.cell_sizes(trunks.CELL_LEFS)
+        design = trunks.Def(args.def_file)
+        found = trunks.find_trunks(design, read_liberty(trunks.LIBERTY), trunks.CLOCKS)
+        if not found:
+            raise CheckError("no clock net drives a buffer or gate")
+        trunk_nets = {net for _, _, net, _, _ in found}
+
+        off_rule = []
+        for net in sorted(trunk_nets):
+            for layer, width, length, box, kind in trunks.trunk_pieces(design, net, minimum, sizes, margin):
+                if kind == "FAIL":
+                    off_rule.append((net, layer, width, length, box))
+
+        # Other nets with wire within the halo of a piece off the rule
+        areas = [(box[0] - args.halo, box[1] - args.halo, box[2] + args.halo, box[3] + args.halo)
+                 for _, _, _, _, box in off_rule]
+        neighbours = set()
+        if areas:
+            for net, text in design.nets.items():
+                if net in trunk_nets or "ROUTED" not in text:
+                    continue
+                for _, _, _, box in trunks.wires(trunks.words_of(text), design.units, minimum, design.rules):
+                    if any(overlaps(box, area) for area in areas):
+                        neighbours.add(net)
+                        break
+    except (CheckError, KeyError) as error:
+        print(f"FAIL trunk pieces cannot be found: {error}")
+        sys.exit(1)
+
+    def tcl_list(names):
+        return " ".join("{" + name + "}" for name in sorted(names))
+
+    total = sum(length for _, _, _, length, _ in off_rule)
+    lines = [f"set trunk_off_rule_um {total:.2f}",
+             f"set trunk_nets_off_rule [list {tcl_list({piece[0] for piece in off_rule})}]",
+             f"set trunk_neighbour_nets [list {tcl_list(neighbours)}]"]
+    lines += [f"# {net} {layer} {width:.3f} {length:.2f} " + " ".join(f"{value:.3f}" for value in box)
+              for net, layer, width, length, box in off_rule]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"{len(off_rule)} trunk pieces off the rule, {total:.1f} um, on "
+          f"{len({piece[0] for piece in off_rule})} nets; {len(neighbours)} nets within {args.halo} um")
+
+
+if __name__ == "__main__":
+    main()
