@@ -109,3 +109,7 @@ utl::info FLW 983 "drivers of long nets sized up for slew: [llength $sized] [lma
 # rerouted that net alone (run r22, runs/closure_3.rst).
 source $::env(NRX_HIDDEN_CONTACTS_TCL)
 detailed_route -droute_time_limit 900
+
+# Clock trunk wire off the rule routed again with its neighbours
+# (tools/trunk_repair.tcl)
+source $::env(NRX_TRUNK_REPAIR_TCL)

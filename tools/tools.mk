@@ -17,6 +17,9 @@ export OPENROAD_EXE := $(LAYPNR)
 # extracted wires, sourced by the flow after detailed routing
 export POST_DETAIL_ROUTE_TCL := $(abspath tools/eco_route.tcl)
 
+# Clock trunk repair, the ECO's last step
+export NRX_TRUNK_REPAIR_TCL := $(abspath tools/trunk_repair.tcl)
+
 # Routing layers of the SRAM input nets, the clock trunks and the core reset
 # tree by the layout tool's per-net setting, sourced by the global-route hook
 # and by the ECO stage
