@@ -43,3 +43,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # obstructions, for the end of the ECO
 export NRX_HIDDEN_CONTACTS     = $(NRX_BUILD)/hidden_contacts.tcl
 export NRX_HIDDEN_CONTACTS_TCL = $(NRX_ROOT)/flow/hidden_contacts.tcl
+
+# Clock trunk repair at the end of the ECO: the pieces of trunk wire off the
+# rule and the nets beside them, found in the routed DEF
+export NRX_TRUNK_PIECES = $(NRX_ROOT)/scripts/trunk_pieces.py
+export NRX_PYTHON      ?= $(or $(PYTHON),python3)
