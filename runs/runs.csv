@@ -95,3 +95,9 @@ r23,detailed route with ECO (r15 and the cells' hidden contacts as obstructions 
 signoff-743cd46,sign-off run with --record,4,3116 x 1948,91060,0.083,0,0.113,,0,1.498,closure_2.rst
 signoff-0eecd7b,sign-off run with --record (the kit's DRC failed at one contact),4,3116 x 1948,91060,0.254,0,0.098,,0,1.508,closure_3.rst
 signoff-6f72507,sign-off run with --record,4,3116 x 1948,91060,0.254,0,0.098,,0,1.508,closure_3.rst
+r24,detailed route with ECO and trunk repair (trials over all pieces at once; 41.5 um off the rule; 9 pins over slew at ss),4,3116 x 1948,91073,0.248,0,0.100,,0,,closure_4.rst
+r25,detailed route with ECO and trunk repair (r24 held to the ECO's limits; no trial kept),4,3116 x 1948,91073,,,,,0,,closure_4.rst
+r26,detailed route with ECO and trunk repair (r25 and detoured nets held; no trial kept),4,3116 x 1948,91073,,,,,0,,closure_4.rst
+r27,detailed route with ECO and trunk repair (a trunk net a trial; 25.8 um off the rule),4,3116 x 1948,91073,0.242,0,0.101,,0,,closure_4.rst
+r28,detailed route with ECO (r27 with the clock ports on met4; ECO ended at -0.720 ns on the max rules; stopped),4,3116 x 1948,,,,,,,,closure_4.rst
+signoff-564e53e,sign-off run with --record,4,3116 x 1948,91060,0.242,0,0.101,,0,1.508,closure_4.rst
