@@ -85,6 +85,7 @@ class Def:
         self.components = {}
         self.placements = {}
         self.pins = {}
+        self.port_shapes = {}
         self.nets = {}
         self.special = {}
         self.rules = defaultdict(dict)
@@ -138,6 +139,30 @@ class Def:
             match = re.search(r"^\s*-\s+(\S+).*\+\s*DIRECTION\s+(\w+)", entry)
             if match:
                 self.pins[match.group(1)] = match.group(2).lower()
+                self.port_shapes[match.group(1)] = self._port_shapes(match.group(1), entry)
+
+    def _port_shapes(self, name, entry):
+        """Boxes of a port's shapes in microns, placed and turned."""
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
+        rects = re.findall(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                           entry)
+        if not place or not rects:
+            return []
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        turns = {"N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "W": lambda u, v: (-v, u),
+                 "E": lambda u, v: (v, -u), "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v),
+                 "FW": lambda u, v: (v, u), "FE": lambda u, v: (-v, -u)}
+        if orientation not in turns:
+            raise CheckError(f"port {name} has an unknown orientation {orientation}")
+        boxes = []
+        for rect in rects:
+            x0, y0, x1, y1 = (int(value) for value in rect)
+            corners = [turns[orientation](u, v) for u in (x0, x1) for v in (y0, y1)]
+            boxes.append((min(u for u, _ in corners) / self.units + x / self.units,
+                          min(v for _, v in corners) / self.units + y / self.units,
+                          max(u for u, _ in corners) / self.units + x / self.units,
+                          max(v for _, v in corners) / self.units + y / self.units))
+        return boxes
 
     def _nondefaultrules(self, entries):
         rule = None
@@ -298,16 +323,18 @@ def find_trunks(design, cells, clocks):
 def trunk_pieces(design, net, minimum, sizes, margin):
     """(layer, width, length, box, kind) of each wire of a trunk net, kind ok, pin or FAIL.
 
-    A piece that lies wholly within the outline of a cell on the net, widened
-    by one track of the access layer, is the way into that cell's pin (the
-    cells' pins are on li1, reached through met1 and met2); any other wire is
-    trunk and must keep the rule.
+    A piece that lies wholly within the outline of a cell on the net, or a
+    shape of a port on the net, widened by one track of the access layer, is
+    the way into that pin (the cells' pins are on li1, reached through met1
+    and met2, and the clock ports are on met2); any other wire is trunk and
+    must keep the rule.
     """
     found = wires(words_of(design.nets[net]), design.units, minimum, design.rules)
     if net in design.special:
         found += wires(words_of(design.special[net]), design.units, minimum, design.rules)
-    outlines = [design.outline(instance, sizes) for instance, _ in connections(design.nets[net])
-                if instance != "PIN"]
+    outlines = []
+    for instance, pin in connections(design.nets[net]):
+        outlines += design.port_shapes.get(pin, []) if instance == "PIN" else [design.outline(instance, sizes)]
     pieces = []
     for layer, width, length, box in found:
         inside = any(cell[0] - margin <= box[0] and box[2] <= cell[2] + margin and
@@ -347,8 +374,8 @@ def main():
         rule = ", ".join(f"{layer} {2 * minimum[layer]:.2f} um" for layer in TRUNK_LAYERS)
         lines = [f"Clock trunk nets of {design.path.name}. Every wire must be on {' or '.join(TRUNK_LAYERS)} "
                  f"at twice the minimum width ({rule}). Vias and patches are not wires. A wire wholly within "
-                 f"the outline of a cell on the net, widened by {margin:.2f} um (one {ACCESS_LAYER} track), "
-                 f"is the way into that cell's pin and is listed as 'pin'.", ""]
+                 f"the outline of a cell or a shape of a port on the net, widened by {margin:.2f} um "
+                 f"(one {ACCESS_LAYER} track), is the way into that pin and is listed as 'pin'.", ""]
         column = max(len(clock) for clock in clocks) + 2
         header = (f"{'clock':<{column}} {'level':>5} {'relays':>6} {'leaves':>6}  {'layer':<5} {'width um':>8} "
                   f"{'length um':>9}  {'result':<6} net")

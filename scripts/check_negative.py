@@ -52,7 +52,7 @@ def prepare(case, args):
     copy = damaged(ROOT / "tests/checks/clock_trunks.def", "clock_trunks_bad.sed", "clock_trunks_bad.def")
     return ([python, "scripts/check_clock_trunks.py", "--def", str(copy), "--report", str(BAD / "trunks.txt")],
             ["FAIL   core_trunk", "FAIL   ring_clk", "met4     0.300      29.0  FAIL   core_clk",
-             "met2     0.140       0.2  FAIL   core_clk"])
+             "met2     0.140       0.5  FAIL   core_clk"])
 
 
 def main():

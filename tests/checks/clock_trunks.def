@@ -1,6 +1,7 @@
 # Routed sample of two clock trees for the trunk report and its negative run.
 # Three short pieces on met1 and met2 lead into the root and leaf buffers'
-# pins, the last just outside east_buffer's outline.
+# pins, the last just outside east_buffer's outline, and one on met2 into
+# the core_clk port, just outside its shape.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -43,7 +44,8 @@ NETS 7 ;
       + NONDEFAULTRULE clock_trunk
       + ROUTED met4 ( 50000 120000 ) ( 50000 91000 ) M3M4_PR
       NEW met3 ( 50000 91000 ) ( 48500 91000 ) M2M3_PR
-      NEW met2 TAPER ( 48500 91000 ) ( 48500 91200 ) M1M2_PR ;
+      NEW met2 TAPER ( 48500 91000 ) ( 48500 91200 ) M1M2_PR
+      NEW met2 TAPER ( 50000 119300 ) ( 50000 119600 ) ;
     - core_trunk ( root_buffer X ) ( west_buffer A ) ( east_buffer A ) ( engine_gate CLK ) + USE CLOCK
       + NONDEFAULTRULE clock_trunk
       + ROUTED met4 ( 49500 91000 ) ( 49500 80000 ) M3M4_PR
