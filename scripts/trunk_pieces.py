@@ -79,7 +79,11 @@ def main():
              "set trunk_groups [dict create]"]
     for net in sorted(lengths, key=lambda name: -lengths[name]):
         lines.append(f"dict set trunk_groups {{{net}}} [list {lengths[net]:.2f} [list {tcl_list(neighbours[net])}]]")
-    lines += [f"# {net} {layer} {width:.3f} {length:.2f} " + " ".join(f"{value:.3f}" for value in box)
+    # Each piece as net, layer, width, length and box in um, for the widening
+    # of single-width paths (tools/trunk_widen.tcl)
+    lines.append("set trunk_piece_list {}")
+    lines += [f"lappend trunk_piece_list [list {{{net}}} {layer} {width:.3f} {length:.2f} "
+              + " ".join(f"{value:.3f}" for value in box) + "]"
               for net, layer, width, length, box in off_rule]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"{len(off_rule)} trunk pieces off the rule, {total:.1f} um, on "
