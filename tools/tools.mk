@@ -19,6 +19,8 @@ export POST_DETAIL_ROUTE_TCL := $(abspath tools/eco_route.tcl)
 
 # Clock trunk repair, the ECO's last step
 export NRX_TRUNK_REPAIR_TCL := $(abspath tools/trunk_repair.tcl)
+# and its widening of single-width paths in place
+export NRX_TRUNK_WIDEN_TCL := $(abspath tools/trunk_widen.tcl)
 
 # Routing layers of the SRAM input nets, the clock trunks and the core reset
 # tree by the layout tool's per-net setting, sourced by the global-route hook

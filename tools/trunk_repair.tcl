@@ -133,3 +133,7 @@ foreach halo {3 6 10} {
 }
 utl::info FLW 993 "trunk repair: [format %.1f $trunk_start] -> [format %.1f $trunk_best] um of trunk wire\
   off the rule, $trunk_kept of $trial trials kept"
+
+# Paths that the router left at the default width are then widened in
+# place where they have room (tools/trunk_widen.tcl)
+source $::env(NRX_TRUNK_WIDEN_TCL)
