@@ -2,17 +2,17 @@ name,figure,value
 nrx,attempt_cycles_over_budget,-1028
 nrx,bench_attempt_cycles,10972
 nrx,bench_engines,4
-nrx,cell_area_um2,1.50798e+06
+nrx,cell_area_um2,1.50797e+06
 nrx,core_area_um2,6.01238e+06
 nrx,die_area_um2,6.06997e+06
 nrx,die_aspect,1.59959
 nrx,excepted_endpoints,724
 nrx,exceptions,10
-nrx,hold_slack_ns,0.101103
+nrx,hold_slack_ns,0.100117
 nrx,max_delays_ns,9.6
 nrx,period_ns,9.615
-nrx,power_mw,199.597
-nrx,setup_slack_ns,0.242338
+nrx,power_mw,199.593
+nrx,setup_slack_ns,0.245135
 nrx,synth_cells,91060
 nrx,timed_endpoints,134432
-nrx,wire_length_um,6.74693e+06
+nrx,wire_length_um,6.74689e+06
