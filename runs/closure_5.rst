@@ -83,6 +83,15 @@ Not kept
   beside a jog by one or two sites: 25 of 28 moves had no free sites in the
   row, and the three legal ones, with the cell's nets routed again from
   scratch, left 51 to 113 um off the rule. Not pursued.
+- r31, on the routed database of the sign-off run below (7.2 um): the
+  trunk repair's trials again for the five nets left, halos of 3, 6 and
+  10 um and two router seeds each, now with the trial's trunk net widened
+  in place before the trial is judged. All 30 trials were taken back: the
+  nets routed again left 33 to 150 um off the rule, most of it on other
+  trunk nets whose wires the router moved, which the trial's widening does
+  not reach. None had a router violation or a detour, setup and hold stayed
+  within 5 ps, and eight left a pin over 0.60 ns of slew on the max rules.
+  The 7.2 um left are the best this repair finds from that route.
 
 Sign-off of commit fc6006a
 --------------------------

@@ -103,4 +103,5 @@ r28,detailed route with ECO (r27 with the clock ports on met4; ECO ended at -0.7
 signoff-564e53e,sign-off run with --record,4,3116 x 1948,91060,0.242,0,0.101,,0,1.508,closure_4.rst
 r29,trunk widening on the routed database of signoff-564e53e (24.3 -> 8.8 um off the rule; 0 router violations),4,3116 x 1948,91073,,,,,0,,closure_5.rst
 r30,detailed route with ECO and trunk repair (non-default rule on met3 and met4 only; ECO ended at -0.251 ns on the max rules; 10.5 um off the rule),4,3116 x 1948,,,,,,0,,closure_5.rst
+r31,trunk repair trials with widening in the loop on the routed database of signoff-fc6006a (30 trials; none kept; 7.2 um stays),4,3116 x 1948,,,,,,0,,closure_5.rst
 signoff-fc6006a,sign-off run with --record (trunk widening; 7.2 um off the rule),4,3116 x 1948,91060,0.245,0,0.100,,0,1.508,closure_5.rst
