@@ -21,6 +21,8 @@ export POST_DETAIL_ROUTE_TCL := $(abspath tools/eco_route.tcl)
 export NRX_TRUNK_REPAIR_TCL := $(abspath tools/trunk_repair.tcl)
 # and its widening of single-width paths in place
 export NRX_TRUNK_WIDEN_TCL := $(abspath tools/trunk_widen.tcl)
+# and its lifting of pin jogs onto met3 and met4
+export NRX_TRUNK_LIFT_TCL := $(abspath tools/trunk_lift.tcl)
 
 # Routing layers of the SRAM input nets, the clock trunks and the core reset
 # tree by the layout tool's per-net setting, sourced by the global-route hook

@@ -135,5 +135,8 @@ utl::info FLW 993 "trunk repair: [format %.1f $trunk_start] -> [format %.1f $tru
   off the rule, $trunk_kept of $trial trials kept"
 
 # Paths that the router left at the default width are then widened in
-# place where they have room (tools/trunk_widen.tcl)
+# place where they have room (tools/trunk_widen.tcl), and the short met1
+# and met2 wires left at the pins lifted onto met3 or met4 where they have
+# room (tools/trunk_lift.tcl)
 source $::env(NRX_TRUNK_WIDEN_TCL)
+source $::env(NRX_TRUNK_LIFT_TCL)
