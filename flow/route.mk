@@ -51,7 +51,8 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_CONFIG) flow/fa
 route: $(ROUTE_RESULTS)/5_route.odb
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(POST_DETAIL_ROUTE_TCL) $(NRX_NET_LAYERS_TCL) \
-		$(HIDDEN_CONTACTS) flow/hidden_contacts.tcl $(NRX_TRUNK_REPAIR_TCL) $(NRX_TRUNK_WIDEN_TCL) scripts/trunk_pieces.py scripts/check_clock_trunks.py
+		$(HIDDEN_CONTACTS) flow/hidden_contacts.tcl $(NRX_TRUNK_REPAIR_TCL) $(NRX_TRUNK_WIDEN_TCL) $(NRX_TRUNK_LIFT_TCL) \
+		scripts/trunk_pieces.py scripts/check_clock_trunks.py
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics, then the GDS merged with the
