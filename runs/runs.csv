@@ -105,3 +105,5 @@ r29,trunk widening on the routed database of signoff-564e53e (24.3 -> 8.8 um off
 r30,detailed route with ECO and trunk repair (non-default rule on met3 and met4 only; ECO ended at -0.251 ns on the max rules; 10.5 um off the rule),4,3116 x 1948,,,,,,0,,closure_5.rst
 r31,trunk repair trials with widening in the loop on the routed database of signoff-fc6006a (30 trials; none kept; 7.2 um stays),4,3116 x 1948,,,,,,0,,closure_5.rst
 signoff-fc6006a,sign-off run with --record (trunk widening; 7.2 um off the rule),4,3116 x 1948,91060,0.245,0,0.100,,0,1.508,closure_5.rst
+r32,global placement with the placement's own repairs not kept (middle band 66.2% at global placement against 73.1%; 1.467 mm2 of cells after the placement's repairs against 1.456; setup at placement -0.133 ns against -0.009); not kept,4,3116 x 1948,,-0.133,,,,,1.467,closure_6.rst
+r33,trunk lifting on the routed database of signoff-fc6006a (7.2 -> 4.0 um off the rule; 3 of 7 pieces lifted; 0 router violations),4,3116 x 1948,,,,,,0,,closure_6.rst

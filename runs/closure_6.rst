@@ -1,0 +1,109 @@
+Closure 6: the trunks' pin jogs lifted onto met3 and met4, and the placement's own buffering
+==========================================================================================
+
+The sign-off of commit fc6006a (runs/closure_5.rst) passed with two of the
+project's own checks open: the trunk report, 7.2 um of 133.7 mm of trunk
+wire off the rule in 7 pieces on 5 nets, and the floorplan check's density
+row, 73.1% in the middle band at global placement against 65%. This round
+took each again at a cause not tried before.
+
+All trials started from the build of that sign-off run (synthesized
+netlist, routed and ECO'd database), flow and router at four threads.
+
+Trunk pieces at the pins: lifting (r33)
+---------------------------------------
+
+Six of the seven pieces are met1 or met2 wires at a pin. Three are jogs of
+a tree net between the trunk's via down from met3 and a buffer's pin,
+just outside the pin's reach (the cell's outline widened by one met2
+track, the report's rule):
+
+- clknet_7_8_0_core_clk at clkbuf_8_16_0_core_clk: the via down from the
+  met3 trunk stands 0.34 um outside the reach, and 2.16 um of met2 run from
+  it to the pin;
+- clknet_7_5_0_core_clk at clkbuf_8_8_0_core_clk: an L of met2 from the via
+  (0.56 um down, 0.46 um across) into the reach.
+
+The other three are the links from two useful-skew delay cells to the
+buffers right after them (skew_delay_net_14, 0.92 um of met1 between the
+pins of cells one site apart; skew_delay_net_103, 2.2 um of met2 between
+cells in neighbouring rows). Of the 180 delay cells, 55 drive a buffer that
+the first slew repair put in front of their leaf cells.
+
+A new last step of the trunk repair, ``tools/trunk_lift.tcl``, rewrites the
+wire of such a piece in the database: the part outside the pin's reach (or
+the whole piece) goes onto met3, or met4 for a vertical one, at the net's
+double width, with via stacks at its ends; an L from the trunk's via goes
+round the other corner on met3. Each candidate is tried with the new
+segment running on past its ends by half its width and stopping at them,
+and, at a pin, with the via stack one or two tracks further out within the
+reach. The first candidate of a piece that leaves the router's check of
+the whole layout with no more violations than before and lowers the
+trunk wire off the rule (the report's own rule) is kept; else the wire is
+written back as it was.
+
+On the routed database of the sign-off of fc6006a (7.2 um)::
+
+    clknet_7_5_0_core_clk met2 0.56 um  candidate 2 kept   7.2 -> 6.6 um
+    clknet_7_5_0_core_clk met2 0.46 um  candidate 4 kept   6.6 -> 6.2 um
+    clknet_7_8_0_core_clk met2 2.16 um  candidate 5 kept   6.2 -> 4.0 um
+    skew_delay_net_103    met2 2.21 um  left as it is (every candidate met VSS or net56990)
+    skew_delay_net_14     met1 0.92 um  left as it is (signal nets on met2 or net49417)
+    95 candidates, about 8 minutes at four threads
+
+The first candidate of clknet_7_5_0_core_clk's L, round the other corner,
+met a VSS via stack's met3 within spacing; the vertical jog lifted whole
+onto met3 was kept, and the rest, lifted for the part outside the reach
+with the met3 stopping at the via, then passed. clknet_7_8_0_core_clk's
+jog was kept lifted for its part outside the reach, the via stack 5 nm
+inside it.
+
+The delay cells' links meet, at every place tried, the via stacks of the
+next trunk net of the same buffer (net49417, net56990), a VSS via stack or
+a signal wire on met2 over the pin. Routing those signal nets again round
+the lift (net46335, net30515; three trials) left no router violation and
+timing as before, but the router rewrote trunk wire nearby, 98.3 to
+98.7 um off the rule after each, so the step was taken out again. The
+met3 path of clknet_0__000642_ beside a VSS via stack (0.9 um) is at
+single width on met3 and is not a lift's case.
+
+Density at global placement: the placement's own buffering (r32)
+-----------------------------------------------------------------
+
+The density row counts the cells at the end of global placement. Of the
+1.457 mm2 there (taps 0.037 mm2), 0.133 mm2 are 22,322 buffers that the
+timing-driven placement itself inserts and keeps (``rebuffer*``; its log:
+repair_design +8.86%, +0.88%, +0.39%, 10.25% in all), and 0.832 mm2, 57%,
+are the 26,471 scan flops. The question was whether that buffering is
+more than the later repairs would add: if so, the middle band would be
+lower at global placement and no fuller after the repairs.
+
+The same netlist placed twice, once as in the flow and once with the
+timing-driven placement keeping none of its repairs (the flow's
+``GPL_KEEP_OVERFLOW = 0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - cells at global placement, mm2
+     - middle band
+     - cells after the placement's repairs, mm2
+     - setup after placement, ns
+   * - as in the flow (same as the sign-off of fc6006a)
+     - 1.457
+     - 73.1%
+     - 1.456
+     - -0.009 (1 end)
+   * - repairs not kept at global placement
+     - 1.327
+     - 66.2%
+     - 1.467
+     - -0.133 (6 ends)
+
+The later repairs add back more than the placement kept (1.467 against
+1.456 mm2) and end 0.12 ns worse; measured before them the middle band is
+still over 65%, and measuring there would only move the count ahead of
+cells that the layout needs. Not kept. The cause stays the one recorded:
+the cells that the layout needs fill 65.7% of all the rows, so no spread
+meets 65% in every band, with this netlist and outline.
