@@ -63,9 +63,20 @@ next trunk net of the same buffer (net49417, net56990), a VSS via stack or
 a signal wire on met2 over the pin. Routing those signal nets again round
 the lift (net46335, net30515; three trials) left no router violation and
 timing as before, but the router rewrote trunk wire nearby, 98.3 to
-98.7 um off the rule after each, so the step was taken out again. The
+98.7 um off the rule after each, so the step was taken out again. A
+further set of candidates for the two links, with both via stacks moved
+off the segment's line by the same half or whole met3 track (one or two
+met2 tracks for the vertical one), met the same neighbours in all 106
+candidates (one to 17 router violations each, always with net46335,
+net49417, net56990, another signal net or VSS) and was not committed. The
 met3 path of clknet_0__000642_ beside a VSS via stack (0.9 um) is at
 single width on met3 and is not a lift's case.
+
+The kit's DRC (``sky130A_mr.drc`` with the sign-off's switches) on windows
+of 24 x 24 um round the five places, cut from the GDS before and after the
+lift, found no marker more than 2 um inside any window in either; the
+markers along the cut edges were the same in both (1,261). The sign-off
+run below judges the whole layout.
 
 Density at global placement: the placement's own buffering (r32)
 -----------------------------------------------------------------
