@@ -78,6 +78,24 @@ lift, found no marker more than 2 um inside any window in either; the
 markers along the cut edges were the same in both (1,261). The sign-off
 run below judges the whole layout.
 
+The delay cell one size up (r34)
+--------------------------------
+
+The two links left are each the net between a useful-skew delay cell
+(``flow/useful_skew.tcl``) and the buffer that the first slew repair puts
+in front of a large leaf cell (clkinv_8 or clkinv_16), which the delay
+cell (clkdlybuf4s15_1) cannot drive within the clock's slew; the leaf cell
+follows at once, so three cells of one branch stand side by side with two
+short trunk nets between them. With clkdlybuf4s15_2, whose output may take
+0.18 pF against 0.10, only 2 of the 180 delay cells had a buffer behind
+them (55 before). The route stage from the same placement, flow at four
+threads: the whole route changed, the ECO ended at -0.276 ns of setup on
+the max rules (+0.078 ns before), the trunk repair went 216.5 -> 55.2 um,
+the widening to 16.2 um and the lifting to 15.6 um (11 pieces, 10.8 um of
+them single-width met3 beside supply via stacks). Sign-off was not run
+on it. Not kept: the two links are a small part of what one route leaves,
+and a new route leaves more.
+
 Density at global placement: the placement's own buffering (r32)
 -----------------------------------------------------------------
 
@@ -118,3 +136,46 @@ still over 65%, and measuring there would only move the count ahead of
 cells that the layout needs. Not kept. The cause stays the one recorded:
 the cells that the layout needs fill 65.7% of all the rows, so no spread
 meets 65% in every band, with this netlist and outline.
+
+Sign-off of commit a5c3dbd
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 ROUTE_THREADS=4`` from
+a clean clone beside the project, synthesis included, 85 minutes; the route
+stage took 30 minutes (26 before), of which the lifting about 8. Up to the
+widening it is the route of fc6006a, the same figures step for step
+(214.8 -> 27.8 um in the repair, 7.2 um after the widening); the lifting
+then took it to 4.0 um as on the trial database (``tools/logs/trunk_lift.txt``).
+From its summary::
+
+    PASS  electrical   19 of 19 items passed, 641 s
+    PASS  slack        42 of 42 items passed, 649 s
+    PASS  clocks       16 of 16 items passed, 1141 s
+    PASS  lvs          11 of 11 items passed, 1708 s
+    PASS  drc          3 of 3 items passed, 2770 s
+    SIGNOFF PASS nrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at ss +0.243 ns in func (fc6006a: +0.245; tt +2.254, ff +3.043;
+shift +6.369), hold +0.100 ns at ff in both modes, recovery +0.877 ns, no
+pin over a slew, capacitance or fanout limit at any corner, port skew
+0.302 ns, clock slew 141 ps at tt, power 199.6 mW and static drop 0.043%
+(both estimates). The kit's DRC and LVS pass with the lifted wires. The
+project's checks beside it: route check pass (setup +0.154 ns on the flow's
+extraction, no router violation), layout findings pass (core_clk's 475
+port registers within -0.230 to +0.196 ns of the mean arrival of 3.564 ns),
+scan shift, four-state reset and uplink simulations of the routed netlist
+pass, derates pass, routed equivalence EQUIVALENT; the floorplan check
+passes with its density row open (73.1%), and the trunk report fails::
+
+    729 trunk nets, 3 wire groups breaking the rule, 0 nets without wires
+    wire off the rule, um: met1 0.9, met2 2.2, met3 0.9
+    ways into pins, 3952 pieces, um: met1 111.3, met2 510.3, met3 33.4
+
+4.0 um in 3 pieces on 3 nets: skew_delay_net_14 (0.9 um of met1),
+skew_delay_net_103 (2.2 um of met2) and the met3 path of clknet_0__000642_
+beside a VSS via stack (0.9 um). The target therefore ends in a failure.
+Figures in runs/signoff.csv. ``make handoff`` on this layout in the
+same clone passed its view check (408 signal pins and 2 supplies agree);
+no release was made. A clean-clone run of ``.ci/run`` in an empty
+environment at commit 10b82be (the same flow) passed in 44 minutes; its
+route stage, at eight threads, took 22 minutes and also ended at 4.0 um.

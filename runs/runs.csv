@@ -107,3 +107,5 @@ r31,trunk repair trials with widening in the loop on the routed database of sign
 signoff-fc6006a,sign-off run with --record (trunk widening; 7.2 um off the rule),4,3116 x 1948,91060,0.245,0,0.100,,0,1.508,closure_5.rst
 r32,global placement with the placement's own repairs not kept (middle band 66.2% at global placement against 73.1%; 1.467 mm2 of cells after the placement's repairs against 1.456; setup at placement -0.133 ns against -0.009); not kept,4,3116 x 1948,,-0.133,,,,,1.467,closure_6.rst
 r33,trunk lifting on the routed database of signoff-fc6006a (7.2 -> 4.0 um off the rule; 3 of 7 pieces lifted; 0 router violations),4,3116 x 1948,,,,,,0,,closure_6.rst
+r34,route stage with the useful-skew delay cell one size up (clkdlybuf4s15_2; 2 of 180 delay cells behind a repair buffer against 55); whole route changed: 216.5 -> 55.2 um after the trunk repair and 15.6 um after widening and lifting against 4.0; the ECO ended at -0.276 ns of setup on the max rules against +0.078; not kept,4,3116 x 1948,,,,,,,,closure_6.rst
+signoff-a5c3dbd,sign-off run with --record (trunk lifting; 4.0 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst
