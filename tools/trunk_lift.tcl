@@ -16,9 +16,11 @@
 # rule) goes down; the first such candidate of a piece is kept.
 #
 # On the layout of commit fc6006a this lifted 3 of the 7 pieces (7.2 ->
-# 4.0 um, runs/closure_6.rst). The two links from useful-skew delay cells
-# found the next trunk net's via stacks or signal wires at every place
-# tried. Routing those signal nets again round a lift was tried there and
+# 4.0 um, runs/closure_6.rst), and with the via stacks also moved towards
+# the other end within the pin's reach, the link from a useful-skew delay
+# cell to the buffer beside it as well (4.0 -> 3.1 um). The other such link
+# runs under the buffer's own output trunk on met3 and a VSS stripe of the
+# grid on met4. Routing those signal nets again round a lift was tried there and
 # taken out: the router rewrote trunk wire nearby, 98 um off the rule
 # after each of three trials.
 #
@@ -308,9 +310,14 @@ proc lift_candidates {groups index reaches ndr} {
   }
 
   # The whole segment lifted, each via stack at the end or, at a pin, up
-  # to two tracks further out within the pin's reach
+  # to two tracks further out or further in within the pin's reach
+  set axis [expr {$vertical ? 1 : 0}]
+  set order [expr {[lindex $b $axis] > [lindex $a $axis] ? 1 : -1}]
+  set least [[[[ord::get_db] getTech] findLayer [expr {$vertical ? "met3" : "met2"}]] getPitch]
   foreach near [lift_options $a $b $reaches $vertical] {
     foreach far [lift_options $b $a $reaches $vertical] {
+      # Moved stacks stay in the segment's order, a track apart at least
+      if {($near ne $a || $far ne $b) && ($order * ([lindex $far $axis] - [lindex $near $axis])) < $least} continue
       foreach {top ends} [lift_tops $tops] {
         set new {}
         foreach {end stack} [list $a $near $b $far] {
@@ -338,8 +345,8 @@ proc lift_tops {tops} {
 
 # Places for the via stack at one end of a segment: the end itself and, if
 # the end is within a pin's reach, points one and two tracks further from
-# the other end that are still within it (met2 tracks along a horizontal
-# segment, met3 tracks along a vertical one)
+# the other end and then nearer to it that are still within it (met2
+# tracks along a horizontal segment, met3 tracks along a vertical one)
 proc lift_options {end other reaches vertical} {
   set options [list $end]
   set tech [[ord::get_db] getTech]
@@ -348,7 +355,7 @@ proc lift_options {end other reaches vertical} {
   set sign [expr {[lindex $end $axis] >= [lindex $other $axis] ? 1 : -1}]
   foreach reach $reaches {
     if {![lift_inside $end $reach]} continue
-    foreach k {1 2} {
+    foreach k {1 2 -1 -2} {
       set point [lreplace $end $axis $axis [expr {[lindex $end $axis] + $sign * $k * $step}]]
       if {[lift_inside $point $reach] && $point ni $options} { lappend options $point }
     }
