@@ -24,6 +24,11 @@
 # taken out: the router rewrote trunk wire nearby, 98 um off the rule
 # after each of three trials.
 #
+# Last, a single-width piece on met3 or met4 that the widening left, where
+# a supply via stack stands within a double width's spacing, is drawn again
+# with its short branch at double width along another way between the same
+# two longer wires, kept on the same terms.
+#
 # Uses the trunk repair's procedures and figures (find_trunk_pieces,
 # router_violations, trunk_work, trunk_best) and the widening's
 # (trunk_wire_steps, trunk_write_wire).
@@ -363,6 +368,85 @@ proc lift_options {end other reaches vertical} {
   return $options
 }
 
+# The segment of a wire that is a piece of the report (box in um)
+proc lift_find {groups layer box units} {
+  set found -1
+  set count [llength $groups]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lindex $groups $index]
+    if {[dict get $group kind] ne "segment" || [dict get $group layer] ne $layer} continue
+    lassign [dict get $group points] a b
+    set own [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
+               [expr {max([lindex $a 0], [lindex $b 0])}] [expr {max([lindex $a 1], [lindex $b 1])}]]
+    set same 1
+    foreach value $own bound $box {
+      if {abs($value - round($bound * $units)) > 2} { set same 0 }
+    }
+    if {$same} { set found $index }
+  }
+  return $found
+}
+
+# The branch of a piece: the segments on its layer, each shorter than a
+# bound, joined end to end with it, and the two points where the branch
+# meets longer segments; none if it meets a via, ends loose or meets more
+# or fewer than two
+proc lift_branch {groups index short} {
+  set layer [dict get [lindex $groups $index] layer]
+  set count [llength $groups]
+  set chain [list $index]
+  set ends {}
+  set queue [list $index]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach point [dict get [lindex $groups $current] points] {
+      set joined 0
+      for {set other 0} {$other < $count} {incr other} {
+        if {$other == $current} continue
+        set group [lindex $groups $other]
+        if {![lift_touches $group $layer $point]} continue
+        if {[dict get $group kind] eq "via"} { return {} }
+        if {[dict get $group kind] ne "segment"} continue
+        set joined 1
+        if {$other in $chain} continue
+        lassign [dict get $group points] a b
+        set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$length < $short && ($point eq $a || $point eq $b)} {
+          lappend chain $other
+          lappend queue $other
+        } elseif {$point ni $ends} {
+          lappend ends $point
+        }
+      }
+      if {!$joined} { return {} }
+    }
+  }
+  if {[llength $ends] != 2} { return {} }
+  return [list $chain $ends]
+}
+
+# Rectilinear ways from one point to another: straight, the two Ls, then
+# Zs with the middle leg at either end or one or two half tracks beside
+proc lift_paths {a b layer} {
+  lassign $a ax ay
+  lassign $b bx by
+  if {$ax == $bx || $ay == $by} { return [list [list $a $b]] }
+  set paths [list [list $a [list $bx $ay] $b] [list $a [list $ax $by] $b]]
+  set half [expr {[$layer getPitch] / 2}]
+  foreach shift [list $half -$half [expr {2 * $half}] [expr {-2 * $half}]] {
+    foreach x [list $ax $bx] {
+      set leg [expr {$x + $shift}]
+      lappend paths [list $a [list $leg $ay] [list $leg $by] $b]
+    }
+    foreach y [list $ay $by] {
+      set leg [expr {$y + $shift}]
+      lappend paths [list $a [list $ax $leg] [list $bx $leg] $b]
+    }
+  }
+  return $paths
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set lift_margin [[[[ord::get_db] getTech] findLayer met2] getPitch]
@@ -387,20 +471,7 @@ foreach piece $lift_pieces {
   }
   set steps [trunk_wire_steps [$net getWire]]
   set groups [lift_groups $steps]
-  set index -1
-  set count [llength $groups]
-  for {set other 0} {$other < $count} {incr other} {
-    set group [lindex $groups $other]
-    if {[dict get $group kind] ne "segment" || [dict get $group layer] ne $layer} continue
-    lassign [dict get $group points] a b
-    set box [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
-               [expr {max([lindex $a 0], [lindex $b 0])}] [expr {max([lindex $a 1], [lindex $b 1])}]]
-    set same 1
-    foreach value $box bound [list $x0 $y0 $x1 $y1] {
-      if {abs($value - round($bound * $units)) > 2} { set same 0 }
-    }
-    if {$same} { set index $other }
-  }
+  set index [lift_find $groups $layer [list $x0 $y0 $x1 $y1] $units]
   if {$index < 0} {
     utl::info FLW 974 "trunk lifting: $name's $layer piece at ($x0, $y0) not found in its wire (lifted with another)"
     continue
@@ -427,6 +498,67 @@ foreach piece $lift_pieces {
     utl::info FLW 975 "trunk lifting: $name's $layer piece at ($x0, $y0) left as it is"
   }
 }
+# Single-width pieces on met3 and met4 that the widening could not widen
+# lie in short branches of the trunk, bent round a supply via stack. Each
+# such branch, the chain of segments under 1 um joined to the piece, is
+# drawn again at the net's double width between the two longer wires that
+# it links: straight, as an L either way, or as a Z with its middle leg at
+# either end or one or two half tracks beside them. The first that the
+# router's check and the report's rule take is kept.
+set lift_short [expr {$units * 1.0}]
+foreach piece $trunk_piece_list {
+  lassign $piece name layer width length x0 y0 x1 y1
+  if {$layer ni {met3 met4}} continue
+  set net [$block findNet $name]
+  set ndr [$net getNonDefaultRule]
+  if {$ndr eq "NULL"} continue
+  set steps [trunk_wire_steps [$net getWire]]
+  set groups [lift_groups $steps]
+  set index [lift_find $groups $layer [list $x0 $y0 $x1 $y1] $units]
+  if {$index < 0} {
+    utl::info FLW 974 "trunk lifting: $name's $layer piece at ($x0, $y0) not found in its wire (redrawn with another)"
+    continue
+  }
+  set branch [lift_branch $groups $index $lift_short]
+  if {$branch eq ""} {
+    utl::info FLW 977 "trunk lifting: $name's $layer piece at ($x0, $y0) is in no branch between two longer wires"
+    continue
+  }
+  lassign $branch chain ends
+  set rest {}
+  set count [llength $groups]
+  for {set other 0} {$other < $count} {incr other} {
+    if {$other ni $chain} { lappend rest [lindex $groups $other] }
+  }
+  set kept 0
+  foreach path [lift_paths {*}$ends [[[ord::get_db] getTech] findLayer $layer]] {
+    set new {}
+    for {set k 0} {$k + 1 < [llength $path]} {incr k} {
+      if {[lindex $path $k] ne [lindex $path $k+1]} {
+        lappend new [lift_segment $layer [lindex $path $k] [lindex $path $k+1] $ndr]
+      }
+    }
+    incr lift_tried
+    trunk_write_wire [$net getWire] [lift_steps [lift_prune [concat $rest $new]]] {} $ndr
+    set violations [router_violations $trunk_work lift$lift_tried]
+    if {$violations <= $lift_base} {
+      find_trunk_pieces $trunk_work lift$lift_tried 0
+      if {$trunk_off_rule_um < $lift_best - 0.005} {
+        utl::info FLW 977 "trunk lifting: $name's $layer branch at ($x0, $y0) drawn again, candidate $lift_tried kept,\
+          [format %.1f $lift_best] -> [format %.1f $trunk_off_rule_um] um off the rule"
+        set lift_best $trunk_off_rule_um
+        set kept 1
+        incr lift_kept
+        break
+      }
+    }
+    trunk_write_wire [$net getWire] $steps {} $ndr
+  }
+  if {!$kept} {
+    utl::info FLW 977 "trunk lifting: $name's $layer branch at ($x0, $y0) left as it is"
+  }
+}
+
 set trunk_best $lift_best
 utl::info FLW 976 "trunk lifting: [format %.1f $lift_start] -> [format %.1f $lift_best] um of trunk wire off the\
   rule, $lift_kept pieces lifted, $lift_tried candidates tried"
