@@ -78,6 +78,32 @@ lift, found no marker more than 2 um inside any window in either; the
 markers along the cut edges were the same in both (1,261). The sign-off
 run below judges the whole layout.
 
+Stacks nearer the other end, and the short branches redrawn (r35)
+-----------------------------------------------------------------
+
+Two additions to the same step, each tried on the routed database of the
+sign-off of a5c3dbd below (4.0 um):
+
+- At a pin, the via stacks may also stand one or two tracks nearer the
+  other end, within the pin's reach, the stacks kept in the segment's
+  order a track apart. skew_delay_net_14 was lifted at the 127th candidate:
+  a met1 lead of one track from the delay cell's pin out to a stack, a
+  met1 lead of one track from the buffer's pin in towards it, and 0.92 um
+  of met3 at double width between them (4.0 -> 3.1 um). skew_delay_net_103
+  stays: the buffer's own output trunk (net56990) crosses right over the
+  link on met3, and a VSS stripe of the grid runs along it on met4, so
+  every candidate met one or the other.
+- A single-width piece on met3 or met4 that the widening left is drawn
+  again with its short branch: the chain of segments under 1 um joined to
+  it, between the two longer wires that it links, replaced by a straight
+  wire, either L or a Z at the net's double width. clknet_0__000642_'s
+  branch (five segments, a zigzag round a VSS via stack's met3 pad) became
+  an L that turns 0.4 um further east, clear of the pad (3.1 -> 2.2 um).
+
+Both were committed; the kit's DRC on the same windows as above, before
+and after, again found no marker inside them. The sign-off run below
+rebuilds the layout with them from a clean clone.
+
 The delay cell one size up (r34)
 --------------------------------
 
