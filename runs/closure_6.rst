@@ -205,3 +205,40 @@ same clone passed its view check (408 signal pins and 2 supplies agree);
 no release was made. A clean-clone run of ``.ci/run`` in an empty
 environment at commit 10b82be (the same flow) passed in 44 minutes; its
 route stage, at eight threads, took 22 minutes and also ended at 4.0 um.
+
+Sign-off of commit f7f125f
+--------------------------
+
+The same command from a clean clone at commit f7f125f, with the two
+additions of r35, 69 minutes (route stage 27 minutes). The route is again
+that of fc6006a up to the widening (7.2 um); the lifting took it to 2.2 um
+in 134 candidates, 5 pieces lifted (``tools/logs/trunk_lift.txt``)::
+
+    PASS  electrical   19 of 19 items passed, 412 s
+    PASS  slack        42 of 42 items passed, 418 s
+    PASS  clocks       16 of 16 items passed, 716 s
+    PASS  lvs          11 of 11 items passed, 1352 s
+    PASS  drc          3 of 3 items passed, 2118 s
+    SIGNOFF PASS nrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at ss +0.243 ns in func (tt +2.254, ff +3.043; shift +6.369), hold
++0.100 ns at ff in both modes, recovery +0.877 ns, no pin over a slew,
+capacitance or fanout limit, port skew 0.302 ns, clock slew 141 ps at tt,
+power 199.6 mW and static drop 0.043% (both estimates); the kit's DRC and
+LVS pass. Route check, layout findings, the routed scan, reset and uplink
+simulations, derates and routed equivalence pass as before; the floorplan
+check passes with its density row open (73.1%), and the trunk report
+fails::
+
+    729 trunk nets, 1 wire groups breaking the rule, 0 nets without wires
+    wire off the rule, um: met2 2.2
+    ways into pins, 3954 pieces, um: met1 112.2, met2 510.3, met3 33.4
+
+2.2 um in one piece: skew_delay_net_103's met2 link between the delay cell
+and the buffer in the row above, under its buffer's own output trunk on
+met3 and a VSS stripe on met4; all 100 lifts tried for it met one or the
+other. Figures in runs/signoff.csv. ``make
+handoff`` on this layout in the same clone passed its view check (408
+signal pins and 2 supplies agree); no release was made. A clean-clone run of ``.ci/run`` in an empty environment
+at commit f7f125f passed in 38 minutes; its route stage, at eight threads,
+took 20 minutes and also ended at 2.2 um.

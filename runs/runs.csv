@@ -110,3 +110,4 @@ r33,trunk lifting on the routed database of signoff-fc6006a (7.2 -> 4.0 um off t
 r34,route stage with the useful-skew delay cell one size up (clkdlybuf4s15_2; 2 of 180 delay cells behind a repair buffer against 55); whole route changed: 216.5 -> 55.2 um after the trunk repair and 15.6 um after widening and lifting against 4.0; the ECO ended at -0.276 ns of setup on the max rules against +0.078; not kept,4,3116 x 1948,,,,,,,,closure_6.rst
 signoff-a5c3dbd,sign-off run with --record (trunk lifting; 4.0 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst
 r35,trunk lifting with stacks nearer the other end and short met3 branches redrawn on the routed database of signoff-a5c3dbd (4.0 -> 2.2 um off the rule; 0 router violations),4,3116 x 1948,,,,,,0,,closure_6.rst
+signoff-f7f125f,sign-off run with --record (trunk lifting with stacks nearer the other end and short branches redrawn; 2.2 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst

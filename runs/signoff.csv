@@ -12,7 +12,7 @@ nrx,hold_slack_ns,0.100131
 nrx,max_delays_ns,9.6
 nrx,period_ns,9.615
 nrx,power_mw,199.593
-nrx,setup_slack_ns,0.243165
+nrx,setup_slack_ns,0.243126
 nrx,synth_cells,91060
 nrx,timed_endpoints,134432
 nrx,wire_length_um,6.74689e+06
