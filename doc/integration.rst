@@ -318,7 +318,7 @@ Every figure through the SRAMs rests on their typical view and is an estimate, a
 After release 1.0
 ~~~~~~~~~~~~~~~~~
 
-The views and figures of this note remain those of release 1.0. The flow has changed since (run records "Closure 1" to "Closure 6"): the registers of the SRAM faces under the lower extrinsic banks stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, the reset tree carries repeaters of its own, the clock tree is built to a skew limit of 0.50 ns with 518 capture registers clocked about 0.2 ns later on leaf cells of their own (none of them on a port path), the ECO after routing extracts with the kit's max rules and ends with a repair of the limits, the met3 tracks lie half a pitch off the kit's, and the contacts that the cells' layouts hold beside some pins and their LEF leaves out are kept clear by a last detailed route, the broken pieces of the clock trunks are routed again, one trunk net and its neighbours at a time, trunk paths left at single width are widened in place, and short met1 and met2 trunk wires at the cells' pins are lifted onto met3 or met4. The sign-off run of commit a5c3dbd passes (setup +0.243 ns, hold +0.100 ns, sign-off's port skew 0.302 ns, core_clk's mean arrival 3.564 ns at ss with its 475 port registers from -0.230 to +0.196 ns of it); the trunk report (4.0 um of 133.7 mm off the rule) and the middle band's density (73.1%) stay open. ``make handoff`` ran on that layout in the sign-off clone and its check of the views passed, but no new release was made, so the top should keep to release 1.0's views until one is.
+The views and figures of this note remain those of release 1.0. The flow has changed since (run records "Closure 1" to "Closure 6"): the registers of the SRAM faces under the lower extrinsic banks stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, the reset tree carries repeaters of its own, the clock tree is built to a skew limit of 0.50 ns with 518 capture registers clocked about 0.2 ns later on leaf cells of their own (none of them on a port path), the ECO after routing extracts with the kit's max rules and ends with a repair of the limits, the met3 tracks lie half a pitch off the kit's, and the contacts that the cells' layouts hold beside some pins and their LEF leaves out are kept clear by a last detailed route, the broken pieces of the clock trunks are routed again, one trunk net and its neighbours at a time, trunk paths left at single width are widened in place, short met1 and met2 trunk wires at the cells' pins are lifted onto met3 or met4, and short met3 branches bent round supply via stacks are drawn again at double width. The sign-off run of commit f7f125f passes (setup +0.243 ns, hold +0.100 ns, sign-off's port skew 0.302 ns, core_clk's mean arrival 3.564 ns at ss with its 475 port registers from -0.230 to +0.196 ns of it); the trunk report (2.2 um of 133.7 mm off the rule) and the middle band's density (73.1%) stay open. ``make handoff`` ran on that layout in the sign-off clone and its check of the views passed, but no new release was made, so the top should keep to release 1.0's views until one is.
 
 Pins
 ----
