@@ -86,7 +86,7 @@ sign-off of a5c3dbd below (4.0 um):
 
 - At a pin, the via stacks may also stand one or two tracks nearer the
   other end, within the pin's reach, the stacks kept in the segment's
-  order a track apart. skew_delay_net_14 was lifted at the 127th candidate:
+  order a track apart. skew_delay_net_14 was lifted at the 127th candidate of that run:
   a met1 lead of one track from the delay cell's pin out to a stack, a
   met1 lead of one track from the buffer's pin in towards it, and 0.92 um
   of met3 at double width between them (4.0 -> 3.1 um). skew_delay_net_103
@@ -101,8 +101,9 @@ sign-off of a5c3dbd below (4.0 um):
   an L that turns 0.4 um further east, clear of the pad (3.1 -> 2.2 um).
 
 Both were committed; the kit's DRC on the same windows as above, before
-and after, again found no marker inside them. The sign-off run below
-rebuilds the layout with them from a clean clone.
+and after, again found no marker inside them. The sign-off run of commit
+f7f125f at the end of this record rebuilt the layout with them from a
+clean clone.
 
 The delay cell one size up (r34)
 --------------------------------
@@ -117,8 +118,8 @@ short trunk nets between them. With clkdlybuf4s15_2, whose output may take
 them (55 before). The route stage from the same placement, flow at four
 threads: the whole route changed, the ECO ended at -0.276 ns of setup on
 the max rules (+0.078 ns before), the trunk repair went 216.5 -> 55.2 um,
-the widening to 16.2 um and the lifting to 15.6 um (11 pieces, 10.8 um of
-them single-width met3 beside supply via stacks). Sign-off was not run
+the widening to 16.2 um and the lifting to 15.6 um (11 wire groups; met3
+10.8 um, met4 3.7 um, met1 1.2 um). Sign-off was not run
 on it. Not kept: the two links are a small part of what one route leaves,
 and a new route leaves more.
 
@@ -171,7 +172,9 @@ a clean clone beside the project, synthesis included, 85 minutes; the route
 stage took 30 minutes (26 before), of which the lifting about 8. Up to the
 widening it is the route of fc6006a, the same figures step for step
 (214.8 -> 27.8 um in the repair, 7.2 um after the widening); the lifting
-then took it to 4.0 um as on the trial database (``tools/logs/trunk_lift.txt``).
+then took it to 4.0 um as on the trial database (``tools/logs/trunk_lift.txt``
+now holds the log of the later run of f7f125f, whose first five lines of
+lifting are the same).
 From its summary::
 
     PASS  electrical   19 of 19 items passed, 641 s
