@@ -173,7 +173,7 @@ stage took 30 minutes (26 before), of which the lifting about 8. Up to the
 widening it is the route of fc6006a, the same figures step for step
 (214.8 -> 27.8 um in the repair, 7.2 um after the widening); the lifting
 then took it to 4.0 um as on the trial database (``tools/logs/trunk_lift.txt``
-now holds the log of the later run of f7f125f, whose first five lines of
+now holds the log of the later run of f7f125f, whose first four lines of
 lifting are the same).
 From its summary::
 
