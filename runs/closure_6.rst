@@ -1,5 +1,5 @@
 Closure 6: the trunks' pin jogs lifted onto met3 and met4, and the placement's own buffering
-==========================================================================================
+============================================================================================
 
 The sign-off of commit fc6006a (runs/closure_5.rst) passed with two of the
 project's own checks open: the trunk report, 7.2 um of 133.7 mm of trunk
