@@ -2,8 +2,10 @@
 // The ring sends one set at a time from a shared holding register, raising
 // that set's own four-phase request, and the core lands the data in its copy
 // of the set. Status goes the other way by a further handshake whenever it
-// changes. The holding registers have no reset and load only while every
-// handshake is idle, so a request cut by a reset on either side still lands
+// changes. The holding registers have no reset and load only while their
+// handshake is idle, never while their own side is in reset; the held status
+// also waits after a core reset until its acknowledge synchronizer holds the
+// ring's real level. A request cut by a reset on either side thus still lands
 // data that was stable throughout.
 module nrx_cfg_cdc
   import nrx_pkg::*;
@@ -241,6 +243,7 @@ module nrx_cfg_cdc
   end
 
   // Status sending from the core
+  logic [1:0] status_settle;
   logic status_force;
   logic status_idle;
   logic status_changed;
@@ -254,10 +257,13 @@ module nrx_cfg_cdc
   );
 
   // The first transfer after a core reset is forced, so the ring drops the
-  // status of the abandoned run even when the new status equals the held one
+  // status of the abandoned run even when the new status equals the held one.
+  // A core reset cuts the request, but the ring may still take the held
+  // status for it, so the load stays closed through the reset and until the
+  // acknowledge synchronizer holds the ring's real level again.
   assign status_idle    = !status_req && !status_ack_core;
   assign status_changed = status_force || (core_status[0] != hold_status[0]) || (core_status[1] != hold_status[1]);
-  assign status_load    = status_idle && status_changed;
+  assign status_load    = status_settle[1] && status_idle && status_changed;
 
   always_ff @(posedge core_clk) begin
     if (status_load) begin
@@ -268,9 +274,11 @@ module nrx_cfg_cdc
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      status_force <= 1'b1;
-      status_req   <= 1'b0;
+      status_settle <= '0;
+      status_force  <= 1'b1;
+      status_req    <= 1'b0;
     end else begin
+      status_settle <= {status_settle[0], 1'b1};
       if (status_load) begin
         status_force <= 1'b0;
         status_req   <= 1'b1;
