@@ -10,12 +10,21 @@ set_timing_derate -early 0.92 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.95 -net_delay
 
-# The SRAMs have a typical view only. The kit's cells slow by about 2.1 from
-# tt_025C_1v80 to ss_100C_1v60, so the macros take that ratio with the aging term.
-set_timing_derate -late 2.2 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 2.2 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+# The SRAMs have a typical view only (tt_025C_1v80). Late, the kit's cells
+# slow by about 2.1 from tt_025C_1v80 to ss_100C_1v60, and the macros take
+# that ratio with the 10% that a typical-only view needs and the 5% aging
+# term: 2.1 x 1.10 x 1.05, about 2.43. Early, the 10% and the 3% aging term:
+# 0.90 x 0.97, about 0.87. Their setup and hold times take the same factors,
+# as differences of the macro's own delays: the setup time grows by 2.43 at
+# the late corner, and the hold time, which is negative, moves towards zero.
+set_timing_derate -late 2.43 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 2.43 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 set_timing_derate -early 0.87 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.87 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -late 2.43 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 2.43 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+set_timing_derate -early 0.87 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.87 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
 # Transition limits
 set_max_transition 0.75 [current_design]

@@ -51,7 +51,8 @@ link_design nrx
 
 # Expected figures of the long-life grade
 set design_derates {cell_delay/early 0.92 cell_delay/late 1.10 net_delay/early 0.95 net_delay/late 1.05}
-set sram_derates {early 0.87 late 2.2}
+# The SRAMs' delays and their setup and hold times take the same factors
+set sram_derates {cell_delay/early 0.87 cell_delay/late 2.43 cell_check/early 0.87 cell_check/late 2.43}
 set data_transition 0.75
 set clock_transition 0.40
 set sram_pin_transition 0.5
@@ -80,7 +81,8 @@ set seen {}
 foreach line $lines {
   if {[regexp {^set_timing_derate (.*)$} $line -> options]} {
     set kind [expr {[string match *-cell_delay* $options] ? "cell_delay" : \
-      ([string match *-net_delay* $options] ? "net_delay" : "other")}]
+      ([string match *-net_delay* $options] ? "net_delay" : \
+      ([string match *-cell_check* $options] ? "cell_check" : "other"))}]
     set corner [expr {[string match *-early* $options] ? "early" : "late"}]
     set value [lindex [regexp -inline {[-]?[0-9]+\.[0-9]+} $options] 0]
     # A derate given for data or clock paths alone covers only those
@@ -88,10 +90,13 @@ foreach line $lines {
     if {[regexp {get_lib_cells \{[^/]*/([^\}]+)\}} $options -> cell]} {
       if {[lsearch $sram_macros $cell] < 0} {
         fail "$mode: derate on $cell, which the grade does not name: $line"
-      } elseif {![near $value [dict get $sram_derates $corner]]} {
-        fail "$mode: $cell $corner derate $value, expected [dict get $sram_derates $corner]"
+      } elseif {![dict exists $sram_derates $kind/$corner]} {
+        fail "$mode: $cell: a derate the grade does not name: $line"
+      } elseif {![near $value [dict get $sram_derates $kind/$corner]]} {
+        set what [expr {$kind eq "cell_check" ? "check $corner" : $corner}]
+        fail "$mode: $cell $what derate $value, expected [dict get $sram_derates $kind/$corner]"
       }
-      dict lappend seen $cell/$corner $paths
+      dict lappend seen $cell/$kind/$corner $paths
     } elseif {[regexp {get_(cells|pins|nets)} $options]} {
       fail "$mode: derate on an object, which the grade does not name: $line"
     } else {
@@ -121,7 +126,9 @@ foreach line $lines {
   }
 }
 set needed {cell_delay/early cell_delay/late net_delay/early net_delay/late data clock/core_clk clock/ring_clk}
-foreach macro $sram_macros { lappend needed $macro/early $macro/late }
+foreach macro $sram_macros {
+  foreach key [dict keys $sram_derates] { lappend needed $macro/$key }
+}
 foreach key $needed {
   set paths [expr {[dict exists $seen $key] ? [dict get $seen $key] : {}}]
   if {[lsearch $paths all] < 0 && ([lsearch $paths data] < 0 || [lsearch $paths clock] < 0)} {
@@ -170,6 +177,6 @@ if {$failures} {
   puts "FAIL  $mode: $failures failure(s)"
   exit 1
 }
-puts "ok    $mode: derates 1.10/0.92 cell, 1.05/0.95 net, 2.2/0.87 on both SRAMs,\
+puts "ok    $mode: derates 1.10/0.92 cell, 1.05/0.95 net, 2.43/0.87 on both SRAMs' delays and checks,\
   transition limits 0.75 ns data, 0.40 ns clock, 0.5 ns at the SRAM pins"
 exit 0

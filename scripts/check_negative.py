@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BAD = ROOT / "build/checks/bad"
-CASES = ["reset", "uplink", "derates", "scan", "trunks"]
+CASES = ["reset", "uplink", "derates", "derates-old", "scan", "trunks"]
 
 
 def damaged(source, script, target):
@@ -35,16 +35,19 @@ def prepare(case, args):
         copy = damaged(args.synth_netlist, "uplink_extra_stage.sed", "nrx_uplink_stage.v")
         return ([python, "scripts/check_uplink.py", "--netlist", str(copy), "--simulate", "netlist",
                  "--out", str(BAD / "uplink")], ["ul_in_valid: 3 register stages", "UPLINK mismatch"])
-    if case == "derates":
-        common = damaged(ROOT / "constraints/nrx_common.sdc", "derate_changed.sed", "nrx_common.sdc")
-        func = BAD / "func.sdc"
+    if case in ("derates", "derates-old"):
+        script = "derate_changed.sed" if case == "derates" else "derate_old.sed"
+        common = damaged(ROOT / "constraints/nrx_common.sdc", script, f"nrx_common_{case}.sdc")
+        func = BAD / f"func_{case}.sdc"
         text = (ROOT / "constraints/func.sdc").read_text()
         if "source constraints/nrx_common.sdc" not in text:
             raise ValueError("constraints/func.sdc does not source constraints/nrx_common.sdc")
         func.write_text(text.replace("source constraints/nrx_common.sdc", f"source {common}"))
+        expected = (["sky130_sram_1kbyte_1rw1r_8x1024_8 early derate 0.9000, expected 0.87"] if case == "derates" else
+                    ["sky130_sram_2kbyte_1rw1r_32x512_8 late derate 2.2000, expected 2.43",
+                     "no sky130_sram_1kbyte_1rw1r_8x1024_8 cell_check late setting"])
         return ([python, "scripts/check_derates.py", "--netlist", str(args.synth_netlist), "--sdc", str(func),
-                 "--out", str(BAD / "derates")],
-                ["sky130_sram_1kbyte_1rw1r_8x1024_8 early derate 0.9000, expected 0.87"])
+                 "--out", str(BAD / case)], expected)
     if case == "scan":
         copy = damaged(args.stitched_netlist, "scan_cut.sed", "nrx_scan_cut.v")
         return ([python, "scripts/check_scan.py", "--netlist", str(copy), "--out", str(BAD / "scan")],
