@@ -69,7 +69,7 @@ reason = "four-phase request of a status transfer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.hold_status*"]
-reason = "held status, loaded only while the handshake is idle and taken on the synchronized request"
+reason = "held status, loaded only while the handshake is idle and the core is out of reset with its acknowledge synchronizer settled, and taken on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
