@@ -73,14 +73,20 @@ early: $(PLACED_DEF) early-synth
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/nrx.toml --early $(SYNTH_NETLIST)
 
-# Floorplan and settings against the plan
+# Floorplan and settings against the plan. A miss listed in signoff/pending
+# stays open while it is no worse than the row's figure; make signoff passes
+# CHECK_FLAGS=--strict, which fails on every miss.
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(GLOBAL_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-		--global $(GLOBAL_DEF) --config flow/config.mk --pending signoff/pending
+		--global $(GLOBAL_DEF) --config flow/config.mk --pending signoff/pending $(CHECK_FLAGS)
 
 # The check must fail on a damaged copy: one macro turned over and one pin
-# moved to the wrong edge (tests/checks/check_floorplan_bad.sed)
+# moved to the wrong edge (tests/checks/check_floorplan_bad.sed). With the
+# scan flops grown (tests/checks/density_grown.sed) the density must fail
+# in a strict run even though signoff/pending lists it, and in a run against
+# the pending list because it is worse than the row's figure.
 BAD_DEF := $(FLOW_BUILD)/nrx_placed_bad.def
+BAD_GLOBAL_DEF := $(FLOW_BUILD)/nrx_global_dense.def
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(FLOORPLAN_DEF) $(PLACED_DEF) $(GLOBAL_DEF)
@@ -90,6 +96,13 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(PLACED_DEF) $(GLOBAL_DEF)
 	grep -q "^FAIL  macros: .*(process 0 bank 0) FS" $(FLOW_BUILD)/check_floorplan_bad.txt
 	grep -q "^FAIL  pins: .*re_valid on the south edge" $(FLOW_BUILD)/check_floorplan_bad.txt
 	grep "^FAIL  \(macros\|pins\)" $(FLOW_BUILD)/check_floorplan_bad.txt
+	sed -f tests/checks/density_grown.sed $(GLOBAL_DEF) > $(BAD_GLOBAL_DEF)
+	for flags in --strict ""; do \
+		! $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+			--global $(BAD_GLOBAL_DEF) --config flow/config.mk --pending signoff/pending $$flags \
+			> $(FLOW_BUILD)/check_floorplan_dense$$flags.txt || exit 1; \
+		grep "^FAIL  density: middle" $(FLOW_BUILD)/check_floorplan_dense$$flags.txt || exit 1; \
+	done
 
 # Static drop of the grid on the placed design (an estimate: default
 # activity, every top strap a source)

@@ -117,7 +117,9 @@ signoff-quick: $(ROUTE_DEF)
 # Route check: the routed database in both modes against signoff/pending.
 # It fails on an unconstrained end, a constraint that matches nothing, an
 # illegal macro, an open supply or an unrouted net, and on router DRC
-# violations or negative slack that the pending list does not name.
+# violations or negative slack that the pending list does not name or that
+# are worse than the row's figure; with CHECK_FLAGS=--strict (make signoff)
+# on those whether listed or not.
 ROUTE_CHECK_DIR := $(ROUTE_BUILD)/check
 
 .PHONY: route-check route-check-bad
@@ -128,10 +130,11 @@ route-check: $(ROUTE_DEF)
 			$(PNR_SHELL) -threads $(ROUTE_THREADS) flow/route_report.tcl > $(ROUTE_CHECK_DIR)/$$mode.log || exit 1; \
 	done
 	$(PYTHON) scripts/check_route.py --report func $(ROUTE_CHECK_DIR)/func.log \
-		--report shift $(ROUTE_CHECK_DIR)/shift.log --drc $(ROUTE_REPORTS)/5_route_drc.rpt
+		--report shift $(ROUTE_CHECK_DIR)/shift.log --drc $(ROUTE_REPORTS)/5_route_drc.rpt $(CHECK_FLAGS)
 
 # The check must fail on constraints with a port that matches nothing and
-# an input without a budget (tests/checks/route_unmatched.sed)
+# an input without a budget (tests/checks/route_unmatched.sed), and on three
+# router violations listed at two, or at five in a strict run
 route-check-bad: $(ROUTE_DEF)
 	mkdir -p $(ROUTE_CHECK_DIR)
 	sed -f tests/checks/route_unmatched.sed constraints/func.sdc > $(ROUTE_CHECK_DIR)/func_bad.sdc
@@ -142,6 +145,15 @@ route-check-bad: $(ROUTE_DEF)
 	grep -q "^FAIL  func: constraint matches nothing: .*m_axis_tready_missing" $(ROUTE_CHECK_DIR)/bad.txt
 	grep -q "^FAIL  func: constraint gap: .*input port missing set_input_delay" $(ROUTE_CHECK_DIR)/bad.txt
 	grep "^FAIL" $(ROUTE_CHECK_DIR)/bad.txt
+	printf 'violation type: Short\nviolation type: Short\nviolation type: Short\n' > $(ROUTE_CHECK_DIR)/drc_three.rpt
+	printf 'route-drc  2 router violations\n' > $(ROUTE_CHECK_DIR)/pending_two.txt
+	printf 'route-drc  5 router violations\n' > $(ROUTE_CHECK_DIR)/pending_five.txt
+	! $(PYTHON) scripts/check_route.py --report func $(ROUTE_CHECK_DIR)/func.log --drc $(ROUTE_CHECK_DIR)/drc_three.rpt \
+		--pending $(ROUTE_CHECK_DIR)/pending_two.txt > $(ROUTE_CHECK_DIR)/bad_worse.txt
+	grep "^FAIL  router_drc -3, worse than the -2 of the pending row route-drc" $(ROUTE_CHECK_DIR)/bad_worse.txt
+	! $(PYTHON) scripts/check_route.py --report func $(ROUTE_CHECK_DIR)/func.log --drc $(ROUTE_CHECK_DIR)/drc_three.rpt \
+		--pending $(ROUTE_CHECK_DIR)/pending_five.txt --strict > $(ROUTE_CHECK_DIR)/bad_strict.txt
+	grep "^FAIL  router_drc -3, listed as route-drc; a strict run fails on it" $(ROUTE_CHECK_DIR)/bad_strict.txt
 
 # Gate-level checks on the routed netlist: scan shift through every chain,
 # the four-state run after reset and the uplink's stages
@@ -158,17 +170,18 @@ routed-checks: $(ROUTED_NETLIST)
 
 # Whole sign-off from a clean checkout: the layout to GDS, the command in
 # both modes, and the project's own checks beside it. Every step runs, and
-# the target fails at the end if any of them failed.
+# the target fails at the end if any of them failed. The project's checks
+# run strict here: a miss fails even where signoff/pending lists it.
 # SIGNOFF_FLAGS=--record writes the figures of the run to runs/signoff.csv
 signoff:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j 8 || status=1; \
 	$(MAKE) trunks || status=1; \
-	$(MAKE) route-check || status=1; \
+	$(MAKE) route-check CHECK_FLAGS=--strict || status=1; \
 	$(MAKE) layout-findings || status=1; \
 	$(MAKE) routed-checks || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan CHECK_FLAGS=--strict || status=1; \
 	$(MAKE) check-derates || status=1; \
 	$(MAKE) equivalence-route || status=1; \
 	exit $$status

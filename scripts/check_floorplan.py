@@ -34,29 +34,47 @@ ASYNC_INPUTS = {"core_rst_n", "ring_rst_n"}
 
 
 class Failures:
-    def __init__(self, pending):
+    def __init__(self, pending, strict):
         self.items = []
         self.pending = pending
+        self.strict = strict
 
-    def check(self, ok, group, text):
+    def check(self, ok, group, text, figure=None):
         # A miss whose group stands in the pending list as floorplan-GROUP is
-        # still printed, but only an unlisted miss fails the check.
-        listed = not ok and f"floorplan-{group}" in self.pending
-        print(f"{'PASS' if ok else 'OPEN' if listed else 'FAIL'}  {group}: {text}")
-        if not ok and not listed:
-            self.items.append(f"{group}: {text}")
+        # open while its figure is no worse than the one the row starts with;
+        # in a strict run, and for a row without a figure, it fails as well.
+        row = f"floorplan-{group}"
+        listed = not ok and row in self.pending
+        bound = pending_figure(self.pending.get(row, ""))
+        if listed and self.strict:
+            verdict, note = "FAIL", f" (listed as {row}; a strict run fails on it)"
+        elif listed and (figure is None or bound is None):
+            verdict, note = "FAIL", f" (the pending row {row} gives no figure for this miss)"
+        elif listed and figure > bound + 1e-9:
+            verdict, note = "FAIL", f" (worse than the {bound:g}% of the pending row {row})"
+        else:
+            verdict, note = "PASS" if ok else "OPEN", ""
+        print(f"{verdict}  {group}: {text}{note}")
+        if verdict == "FAIL":
+            self.items.append(f"{group}: {text}{note}")
+
+
+def pending_figure(reason):
+    """The figure, in percent, that a pending row's reason starts with."""
+    found = re.match(r"\s*(\d+(?:\.\d+)?)%", reason)
+    return float(found.group(1)) if found else None
 
 
 def read_pending(path):
-    """Keys of the project's own rows in the pending list, with no colon."""
-    keys = set()
+    """The project's own rows of the pending list (keys with no colon) and their reasons."""
+    rows = {}
     if path:
         with open(path) as handle:
             for line in handle:
-                words = line.split()
+                words = line.split(None, 1)
                 if words and not words[0].startswith("#") and ":" not in words[0]:
-                    keys.add(words[0])
-    return keys
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def read_lef(paths):
@@ -335,7 +353,8 @@ def check_regions(failures, design, cells):
         density = used / free if free else 0.0
         failures.check(density <= REGION_DENSITY_LIMIT, "density",
                        f"{region} ({low:.0f} to {high:.0f} um): {100 * density:.1f}% of {free / 1e6:.3f} mm2 "
-                       f"(limit {100 * REGION_DENSITY_LIMIT:.0f}% at global placement)")
+                       f"(limit {100 * REGION_DENSITY_LIMIT:.0f}% at global placement)",
+                       figure=round(100 * density, 1))
 
 
 def check_macros(failures, design, cells):
@@ -590,11 +609,14 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--lef", nargs="*", default=None)
-    parser.add_argument("--pending", default=None, help="pending list whose floorplan-GROUP rows are open items")
+    parser.add_argument("--pending", default=None,
+                        help="pending list whose floorplan-GROUP rows, each starting with its figure, are open items")
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on every miss, listed or not (the run of make signoff)")
     args = parser.parse_args()
 
     try:
-        failures = Failures(read_pending(args.pending))
+        failures = Failures(read_pending(args.pending), args.strict)
         settings = read_settings(args.config)
         with open(args.fastroute) as handle:
             fastroute = handle.read()
@@ -630,8 +652,10 @@ def main():
     opened = sum(1 for group in failures.pending if group.startswith("floorplan-"))
     if failures.items:
         print(f"\n{len(failures.items)} misses")
-    else:
+    elif opened:
         print(f"\nfloorplan check passed, with the pending list's {opened} floorplan rows open")
+    else:
+        print("\nfloorplan check passed")
     return 1 if failures.items else 0
 
 

@@ -23,12 +23,20 @@ PENDING = {
 }
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    """Rows of the pending list: key and reason."""
+    rows = {}
     for line in Path(path).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
+            words = line.split(None, 1)
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def pending_figure(reason):
+    """The figure that a pending row's reason starts with: a slack in ns or a count."""
+    found = re.match(r"\s*(-?\d+(?:\.\d+)?)", reason)
+    return float(found.group(1)) if found else None
 
 
 def read_log(path, mode):
@@ -63,10 +71,13 @@ def main():
     parser.add_argument("--report", nargs=2, action="append", metavar=("MODE", "LOG"), required=True,
                         help="log of flow/route_report.tcl for one mode")
     parser.add_argument("--drc", required=True, help="the router's DRC report")
-    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
+                        help="pending list whose route rows, each starting with its figure, are open items")
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on every miss, listed or not (the run of make signoff)")
     args = parser.parse_args()
 
-    keys = pending_keys(args.pending)
+    rows = pending_rows(args.pending)
     failures = []
     lines = []
     worst = {}
@@ -91,9 +102,22 @@ def main():
     worst["router_drc"] = -router_drc(args.drc)
     lines.append(f"router DRC violations {-worst['router_drc']}")
     for name, key in PENDING.items():
-        if worst[name] < 0 and key not in keys:
+        if worst[name] >= 0:
+            continue
+        # A row holds its miss at the figure it starts with (a slack, or a
+        # count of violations), so a worse figure fails
+        bound = pending_figure(rows.get(key, ""))
+        if name == "router_drc" and bound is not None:
+            bound = -bound
+        if key not in rows:
             failures.append(f"{name} {worst[name]:g} and no pending row {key}")
-        elif worst[name] < 0:
+        elif args.strict:
+            failures.append(f"{name} {worst[name]:g}, listed as {key}; a strict run fails on it")
+        elif bound is None:
+            failures.append(f"{name} {worst[name]:g}, and the pending row {key} gives no figure")
+        elif worst[name] < bound - 1e-9:
+            failures.append(f"{name} {worst[name]:g}, worse than the {bound:g} of the pending row {key}")
+        else:
             lines.append(f"{name} {worst[name]:g} stands under pending row {key}")
 
     for line in lines:
