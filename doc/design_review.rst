@@ -68,7 +68,7 @@ First review
    * - DR11
      - The SRAMs' half-cycle margin was given as 4.2 ns without uncertainty and setup, and with a 1.15 derate, although the kit's cells slow down by 2.1 from typical to slow.
      - Minor
-     - Macro derates of 2.2 late and 0.87 early, the margin restated as about 3.4 ns, and no logic between a read pin and its register
+     - Macro derates of 2.43 late and 0.87 early on the macros' delays and on their setup and hold times, the margin restated as about 3.3 ns (estimate), and no logic between a read pin and its register
      - Timing at ss from the SRAM read pins on the first placed design. The floorplan check finds each read register as the only load of its pin.
    * - DR12
      - The combiner skipped filler positions only. Rate matching must skip every NULL position, including the dummy padding of each sub-block interleaver (28 at K = 2560, where the first value lands on position 163, systematic index 12).

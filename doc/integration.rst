@@ -167,13 +167,13 @@ Each clock has its own active-low reset. It is asserted asynchronously and relea
      - Own domain
      - Other domain
    * - ``core_rst_n``
-     - 200 ns (5 ring_clk, 21 core_clk periods)
+     - 200 ns (5 ring_clk periods, 20.8 core_clk periods)
      - RE buffer emptied, running attempt abandoned without status, output transfer ended without ``tlast``, both HARQ processes idle until their next ``new_block``. ``re_ready``, ``m_axis_tvalid``, ``harq_valid`` and ``harq_busy`` are low during reset.
      - The ring node keeps its registers and sends all three configuration sets again. The core processes no subframe until they have arrived.
    * - ``ring_rst_n``
-     - 200 ns (5 ring_clk, 21 core_clk periods)
+     - 200 ns (5 ring_clk periods, 20.8 core_clk periods)
      - All ring registers return to their reset values, and ring bytes are dropped during reset.
-     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before it or does not happen.
+     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before it or does not happen. If the core still waits for its sets after a core reset, it receives the ring's reset values, as after both resets.
 
 After ``core_rst_n`` rises, the first RE can be taken at the fourth rising edge of core_clk. After ``ring_rst_n`` rises, the ring node takes its first byte at the third rising edge of ring_clk, and that byte must be byte 0 of a frame. The uplink stages have no reset, so neither reset disturbs the uplink bus. The length of 200 ns covers the three-stage path by which the ring sees a core reset, with a period to spare, and the Denovo-NRX plan derives it.
 

@@ -27,7 +27,7 @@ All core-domain ports are sampled and driven on the rising edge of ``core_clk``.
    * - ``ring_clk``
      - in
      -
-     - Register ring clock, 25 MHz, asynchronous to ``core_clk``
+     - Register ring clock, 25 MHz, asynchronous to ``core_clk``. It may stop between frames while neither reset is asserted. The core goes on with the sets it holds, and sets and status cross when ``ring_clk`` runs again.
    * - ``ring_rst_n``
      - in
      - async
@@ -95,7 +95,7 @@ All core-domain ports are sampled and driven on the rising edge of ``core_clk``.
    * - ``harq_busy[1:0]``
      - out
      - core
-     - Bit p is high while process p is held (from the end of its repetition cycle to the end of its attempt)
+     - Bit p is high while process p is held (from the end of its repetition cycle to the end of its attempt). It is low in the cycle of the attempt's ``harq_valid`` pulse.
    * - ``ul_in_data[127:0]``, ``ul_in_valid``
      - in
      - core
@@ -148,7 +148,7 @@ Every subframe on the stream carries NPDSCH for its process. Time between subfra
 
 A subframe is taken into the RE buffer once all 168 REs have arrived, and it arrives in the cycle in which its RE 167 is taken. If ``re_first`` comes before RE 167, the REs before it are dropped and the new subframe starts. REs after RE 167 without ``re_first`` are dropped. After a core reset, REs are dropped until the first ``re_first``.
 
-``re_ready`` is low while the core is in reset, and while both halves of the RE buffer hold subframes that have not been processed. It can then stay low for as long as ``m_axis_tready`` is held low.
+``re_ready`` is low while the core is in reset, and while both halves of the RE buffer hold subframes that have not been processed, and high otherwise. A half is freed once its subframe has been equalized, or at once when it is dropped. ``re_ready`` can stay low for as long as ``m_axis_tready`` is held low, because the subframes of a held process wait in the buffer.
 
 Reception gap
 ~~~~~~~~~~~~~
@@ -162,12 +162,12 @@ A block of ``K - 24`` bits (the transport block without its CRC) leaves as ``cei
 
 ``m_axis_tuser[0]`` is high on the first word of every block and low on every other word. A receiver must discard an unfinished block when a word with ``m_axis_tuser[0]`` arrives. This happens only after a core reset cut a block short, because the reset ends the transfer without ``m_axis_tlast``.
 
-Once ``m_axis_tvalid`` is high, it stays high and ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` hold until the word is taken, except when the core is reset.
+``m_axis_tvalid`` stays high from the first word of a block to its last, and once it is high, ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` hold until the word is taken. A core reset is the only exception.
 
 HARQ status
 -----------
 
-Every decode attempt ends with one ``harq_valid`` pulse. ``harq_proc``, ``harq_crc_ok`` and ``harq_iterations`` keep the values of the last attempt between pulses, and are 0 after a core reset. ``harq_iterations`` is the number of iterations run, which is ``max_iterations`` (as limited in the register map) unless early stop ended the attempt sooner. For an attempt that passes its CRC, the pulse comes before the block's first word is offered on ``m_axis``. Status pulses come in the order in which the attempts end, and the block of an attempt is always sent completely before a later attempt starts.
+Every decode attempt ends with one ``harq_valid`` pulse. ``harq_proc``, ``harq_crc_ok`` and ``harq_iterations`` keep the values of the last attempt between pulses, and are 0 after a core reset. ``harq_iterations`` is the number of iterations run, which is ``max_iterations`` (as limited in the register map) unless early stop ended the attempt sooner. For an attempt that passes its CRC, the block's first word is offered on ``m_axis`` three cycles after the pulse. Status pulses come in the order in which the attempts end, and the block of an attempt is always sent completely before a later attempt starts.
 
 An attempt passes only when the CRC-24A of the hard decisions is zero and no log-likelihood ratio of the attempt's last decision was exactly 0. After a pass, the process ignores its subframes until the next ``new_block``. After a failed attempt, the process goes on accumulating.
 
@@ -257,11 +257,13 @@ Register map
      - ``SYNC``
      - RO
      - 0
-     - [0] global set, [1] set 0 and [2] set 1 written but not yet taken by the core; [3] ``core_up``, the core is out of reset and holds the sets
+     - [0] global set, [1] set 0 and [2] set 1 written, or sent again after a core reset, and not yet taken by the core; [3] ``core_up``, the core is out of reset and holds the sets
 
 The reset values are those of K = 40 (f1 = 3, f2 = 10) with one subframe and one transmission per codeword. ``f1`` and ``f2`` must be the pair that the standard's QPP table (TS 36.212, table 5.1.3-3) gives for ``K``. The decoder relies on f2 being even and K a multiple of 8, as they are in that table. Other values, and values outside the ranges listed above, give undefined decoded data and status.
 
-The three sets (``GLOBAL`` with ``GAP_LIMIT``, set 0, set 1) are sent to the core after each write to one of their registers, one set at a time. A write to a set during a transfer of that set is sent in a further transfer. A process copies its set at its next ``new_block``; the global set applies from the next subframe whose processing starts and from the next attempt. The codeword length is ``E = 304 * n_sf`` soft bits.
+The three sets (``GLOBAL`` with ``GAP_LIMIT``, set 0, set 1) are sent to the core after each write to one of their registers, one set at a time and in turn. While the core is up, the core holds the values of a write, and the set's ``SYNC`` bit is clear, within 24 ``ring_clk`` cycles after byte 5 of the write arrives, unless the set is written again in that time. This includes a wait for both other sets. When a write arrives while an earlier write to the same set is still waiting or being sent, the set can be sent once more, and the bound is then 32 cycles. A change of a process's status in the core shows in ``STATUS0`` and ``STATUS1`` within 12 ``ring_clk`` cycles, also when it has to wait for a status transfer under way. Each transfer carries the status held when it starts, so a status that is replaced while a transfer is under way may never show.
+
+A process copies its set when the processing of its next ``new_block`` subframe starts. The global set applies from the next subframe whose processing starts and from the next attempt. The codeword length is ``E = 304 * n_sf`` soft bits.
 
 Collisions and order
 --------------------
@@ -279,7 +281,7 @@ Collisions and order
    * - Both processes ready for decode at once
      - Attempts start in the order in which the repetition cycles ended. Only one subframe is combined at a time, so two cycles never end in the same clock cycle.
    * - A configuration write during a block
-     - The process keeps the set it copied at its ``new_block``. The new values are used from the next ``new_block`` of that process.
+     - The process keeps the set it copied when the processing of its ``new_block`` subframe started. The new values are used when the processing of its next ``new_block`` subframe starts, once they have reached the core.
    * - A global write during a block
      - Used from the next subframe whose processing starts (``cell_id``, ``soft_shift``, ``GAP_LIMIT``) and from the next attempt (``early_stop``, ``max_iterations``).
    * - A ``new_block`` for a held process
@@ -296,7 +298,7 @@ Collisions and order
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Under ``test_mode`` the synchronizers are bypassed. The minimum length of each reset is 5 ``ring_clk`` periods (200 ns, 21 ``core_clk`` periods), with both clocks running. This covers the two-stage synchronizer of each domain and the three-stage path by which the ring sees a core reset.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Under ``test_mode`` the synchronizers are bypassed. The minimum length of each reset is 200 ns (5 ``ring_clk`` periods, 20.8 ``core_clk`` periods), with both clocks running. This covers the two-stage synchronizer of each domain and the three-stage path by which the ring sees a core reset.
 
 A synchronizer releases its domain at the second rising edge of its clock after the reset input rises, when the release meets the setup time of the first edge, and one edge later otherwise. ``re_ready`` rises at the next edge, so an RE offered from the first cycle after ``core_rst_n`` rises is taken at the fourth rising edge of ``core_clk`` at the earliest. The ring node takes its first byte at the third rising edge of ``ring_clk``.
 
@@ -311,8 +313,8 @@ A synchronizer releases its domain at the second rising edge of its clock after 
      - RE buffer emptied, attempt abandoned without status, output transfer ended without ``tlast``, both processes inactive until their next ``new_block``. ``re_ready``, ``m_axis_tvalid``, ``harq_valid`` and ``harq_busy`` are low during reset.
      - The ring node keeps its registers and sends all three sets again. The core starts processing subframes only when all three have arrived. ``STATUS0`` and ``STATUS1`` read 0 after the next status transfer.
    * - ``ring_rst_n`` alone
-     - All registers return to their reset values, and bytes are dropped during reset. ``STATUS0`` and ``STATUS1`` then read 0 until the status of a process next changes.
-     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before the reset or does not take place, because the held copy has no reset and changes only while the handshake is idle. The core therefore holds either the old or the new set, never a mix. The reset values are not sent to the core.
+     - All registers return to their reset values, and bytes are dropped during reset. ``STATUS0`` and ``STATUS1`` then read 0 until the next status transfer, which follows the next change of a process's status or completes one that was under way when the reset came.
+     - The core keeps its working copies and goes on. A transfer cut by the reset either completes with the data held before the reset or does not take place, because the held copy has no reset and changes only while the handshake is idle. The core therefore holds either the old or the new set, never a mix. The reset values are not sent to a core that is up. If the core still waits for its sets after a core reset (``core_up`` in ``SYNC`` reads 0), it receives the reset values, as after both resets.
    * - Both
      - As above for each domain.
      - The core receives the ring's reset values once both are out of reset.

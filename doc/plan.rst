@@ -276,7 +276,7 @@ No point got worse. At every 5th subframe and -5 dB the loop without the branch 
 
 U and H are signed 24-bit values, and so is M. A sum T needs 19 bits at most (2^17 for both parts at full-scale input), and U stays below 4 * 1.65 * sqrt(2) * 2^17, about 1.22 * 10^6, so neither U nor H can wrap. The noise measure and F are unsigned 35-bit values. H holds 8 times the estimate, and H / 8 is about 2.33 times the port coefficient (sqrt(2) from the LS estimate times the CORDIC gain). The noise filter F takes the noise measure N at a restart and otherwise ``F = F + ((N - F) >> w)``.
 
-The estimator hands the equalizer ``h(p) = sat16(H(p) >> 3)``, theta, the step and the shift ``clamp(bits(F) - 3 + soft_shift, 0, 31)``, where bits(F) is the number of bits of F (0 for 0) and ``soft_shift`` is signed.
+The estimator hands the equalizer ``h(p) = sat16(H(p) >> 3)``, theta, the step and the shift ``clamp(bits(F) - 3 + soft_shift, 0, 31)``, with F after this subframe's update, where bits(F) is the number of bits of F (0 for 0) and ``soft_shift`` is signed.
 
 Equalizer and soft values
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,7 +429,7 @@ The scheduler adds a few cycles between the end of a repetition cycle and the st
 HARQ processes
 --------------
 
-Each of the two processes is in one of three states. The scheduler keeps them and copies a process's configuration set from its landing copy into its working copy when a new block is accepted.
+Each of the two processes is in one of three states. The scheduler keeps them and copies a process's configuration set from its landing copy into its working copy when the processing of its next ``new_block`` subframe starts.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ Each of the two processes is in one of three states. The scheduler keeps them an
      - Dropped, except one with ``new_block``
      - Unused
    * - Accumulating
-     - A subframe with ``new_block`` is accepted (the banks are cleared in 512 cycles and the set is copied), or an attempt fails
+     - The processing of a subframe with ``new_block`` starts (the banks are cleared in 512 cycles and the set is copied), or an attempt fails
      - Combined
      - Combiner
    * - Held
@@ -466,9 +466,13 @@ Configuration and status crossing
 
 The ring node holds three configuration sets: the global set (``GLOBAL`` and ``GAP_LIMIT``) and one set for each process (``K``, ``QPP``, ``RATE`` and ``RNTI``). The sets cross to the core one at a time, in turn from the set after the last one sent so that frequent writes to one set cannot hold back the others. Each set has its own four-phase handshake, whose request and acknowledge pass through two-stage synchronizers and which is idle on both sides after either reset, and all three share one holding register for the data. A request that a reset cuts short therefore cannot look like a new one. The core keeps a landing copy of each set, reset to the register reset values, and records which sets have arrived since its own reset. It processes no subframe until all three have arrived.
 
-The holding register has no reset and is loaded only while every handshake is idle. We need this because a request can already be in the core's synchronizer when a ring reset comes. The core then still captures the data, and a register that the reset cleared would give it the ring's reset values or a mix of old and reset values. With the holding register the core receives either the old or the new set, never a mix. The minimum reset length covers the other side's synchronizer, so that the handshake is idle on both sides again before the reset ends (see Minimum reset length). A write to a set during its own transfer is sent in a further transfer, and the latest values always reach the core.
+The holding register has no reset and is loaded only while every configuration handshake is idle. We need this because a request can already be in the core's synchronizer when a ring reset comes. The core then still captures the data, and a register that the reset cleared would give it the ring's reset values or a mix of old and reset values. With the holding register the core receives either the old or the new set, never a mix. The minimum reset length covers the other side's synchronizer, so that the handshake is idle on both sides again before the reset ends (see Minimum reset length). A write to a set during its own transfer is sent in a further transfer, and the latest values always reach the core.
 
-A core reset clears ``core_up``, and the ring then sends all three sets again (see Minimum reset length). A ring reset alone sends nothing, so the core keeps its working copies and goes on. The status of both processes comes back to the ring by the same kind of handshake, from a holding register without reset, whenever it changes. The first transfer after a core reset is always made, so that the ring drops the status of the abandoned run. A ring reset alone clears the copy of the status in the ring, which then reads 0 until the status of a process next changes. Every signal that crosses goes either through a synchronizer or is held data whose capture follows a synchronized request. The constraints bound all crossing paths by ``set_max_delay`` of at most 9.6 ns, so held data settles within one core_clk period and well before the two synchronizer stages of the request have passed.
+A core reset clears ``core_up``, and the ring then sends all three sets again (see Minimum reset length). While the core is up, a ring reset alone sends nothing, so the core keeps its working copies and goes on. If the core still waits for its sets after a core reset, a ring reset makes the ring send its reset values, as after both resets.
+
+The status of both processes comes back to the ring by the same kind of handshake whenever it changes, from a holding register without reset. The held status is loaded only while the status handshake is idle, and never while the core is in reset or in the two core_clk cycles after its release, which the acknowledge synchronizer needs to hold the ring's real level again. A core reset cuts the request, but the ring can still capture the held status for it, and it then finds the status that stood when the request rose. The first transfer after a core reset is always made, so that the ring drops the status of the abandoned run. A ring reset alone clears the copy of the status in the ring, which then reads 0 until the next status transfer. That transfer follows the next change of a process's status, or completes one that was under way when the reset came, because the core still holds its request. Every signal that crosses goes either through a synchronizer or is held data whose capture follows a synchronized request. The constraints bound all crossing paths by ``set_max_delay`` of at most 9.6 ns, so held data settles within one core_clk period and well before the two synchronizer stages of the request have passed.
+
+The crossing times that the interface gives hold while the core is up. We count them in ring_clk cycles. The core's part of a handshake (two synchronizer stages and a register, at most four core_clk periods with the phase, and 9.6 ns of path, 48 ns in all) reaches the ring's first synchronizer stage by the second ring_clk edge after the ring's own step. A transfer therefore holds the crossing for at most 8 cycles (3 until the ring sees the acknowledge, 1 to drop the request, 3 until it sees the acknowledge fall, 1 to load the next set). A set written just after the other two becomes pending one cycle after byte 5 arrives, can lose the load of cycle 2 to the first of them, is loaded at cycle 2 + 2 x 8 = 18, lands in the core by cycle 19 and clears its ``SYNC`` bit at cycle 21, which the interface rounds up to 24. A write that meets an earlier one to the same set, still waiting or being sent, can also wait for that transfer, which gives 28 cycles, rounded up to 32. A status change that meets a transfer just begun waits 3.25 cycles for that transfer's acknowledge (1.25 of them for the phase and the path), 4 for the handshake to fall and 4 for its own request to be captured, 11.25 cycles in all, rounded up to 12.
 
 Clocks, resets and modes
 ------------------------
@@ -501,9 +505,9 @@ Each clock has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. A re
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must last until the other domain has answered it and both handshakes are idle again. The longest case is a core reset during a status transfer. The reset clears the status request of the core at once. The ring sees the request fall after the two stages of its synchronizer and drops its acknowledge at the next ring_clk edge, and that low acknowledge must be there by the time the core, out of reset, raises its next request. Three ring_clk stages and up to one more period for the phase between the clocks make 160 ns. A ring reset during a configuration transfer is the mirror case on core_clk and needs about 40 ns. The minimum length of 5 ring_clk periods (200 ns, 21 core_clk periods, with both clocks running) covers both with one period to spare, and the same length applies to both resets.
+A reset must last until the other domain has answered it and both handshakes are idle again. The longest case is a core reset during a status transfer. The reset clears the status request of the core at once. The ring sees the request fall after the two stages of its synchronizer and drops its acknowledge at the next ring_clk edge, and that low acknowledge must be there by the time the core, out of reset, raises its next request. Three ring_clk stages and up to one more period for the phase between the clocks make 160 ns. A ring reset during a configuration transfer is the mirror case on core_clk and needs about 40 ns. The minimum length of 200 ns (5 ring_clk periods, 20.8 core_clk periods), with both clocks running, covers both with one period to spare, and the same length applies to both resets.
 
-The ring learns of a core reset through ``core_up``, a level that the core clears in reset and sets again only when all three sets have arrived. The ring sends all three sets whenever it sees ``core_up`` low with nothing else to send, so this path needs no minimum length. After a ring reset the ring waits two cycles until its synchronizer holds the real level of ``core_up``, so that a ring reset alone sends nothing.
+The ring learns of a core reset through ``core_up``, a level that the core clears in reset and sets again only when all three sets have arrived. The ring sends all three sets whenever it sees ``core_up`` low with nothing else to send, so this path needs no minimum length. After a ring reset the ring waits two cycles until its synchronizer holds the real level of ``core_up``, so that a ring reset alone sends nothing while the core is up. If the core still waits for its sets after a core reset, ``core_up`` is low, and the ring then sends its reset values, as after both resets.
 
 Long-life grade
 ---------------
@@ -526,10 +530,14 @@ The modem is qualified for fifteen years of field life, and the grade adds aging
      - 1.05
      - 0.95
      - 5% on-chip variation. Wires do not age in the same way as transistors.
-   * - SRAM macros
-     - 2.2
+   * - SRAM macros, delays
+     - 2.43
      - 0.87
-     - The macros have a typical view only (tt, 25 C, 1.80 V). The flip-flops and adders of the kit are about 2.1 times slower at ss_100C_1v60 than at typical, and with the 5% aging term that gives 2.2. Early, the 10% that a typical-only view needs and the 3% aging term give 0.90 x 0.97, about 0.87.
+     - The macros have a typical view only (tt, 25 C, 1.80 V). The flip-flops and adders of the kit are about 2.1 times slower at ss_100C_1v60 than at typical. Late, that ratio, the 10% that a typical-only view needs and the 5% aging term give 2.1 x 1.10 x 1.05, about 2.43. Early, the 10% and the 3% aging term give 0.90 x 0.97, about 0.87.
+   * - SRAM macros, setup and hold times
+     - 2.43
+     - 0.87
+     - A macro's setup and hold times come from its own internal delays, which slow down and age with them, and the view gives them at typical only. The same factors make the setup time of 0.103 ns 0.25 ns late and move the hold time of -0.056 ns to -0.049 ns early, both more pessimistic.
 
 Every timing figure that rests on the SRAMs is therefore an estimate. Maximum transition is 0.75 ns on data nets and 0.40 ns on clock nets, against the 1.5 ns of the library, because slow edges keep transistors longer in saturation and age them faster by hot-carrier injection. The SRAMs' address and mask pins carry a 0.04 ns limit in their Liberty that no cell of the kit meets (a ``buf_16`` beside the pin gives about 0.045 ns at ss). The registers in the wrappers drive those pins from beside the macro. The layout reads a copy of the macros' Liberty without that limit, so those pins take the macro's default of 0.5 ns, and the sign-off configuration lists them as macro pins with that reason.
 
@@ -598,7 +606,7 @@ The RE buffer holds two subframes of 168 REs, 336 of its 512 words. At K = 2560 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
-The macros present read data after the falling edge of their clock, so the read register beside the macro has half a period, 4.81 ns. The macro's clock-to-output is about 0.41 ns in its typical view, 0.91 ns with the 2.2 derate. With the 0.29 ns uncertainty and about 0.21 ns of setup, about 3.4 ns remain for the wire from the pin to the register. That is why no logic stands between a read pin and its register.
+The macros present read data after the falling edge of their clock, so the read register beside the macro has half a period, 4.81 ns. The macro's clock-to-output is about 0.41 ns in its typical view, about 1.00 ns with the 2.43 derate (estimate). With the 0.29 ns uncertainty and about 0.21 ns of setup, about 3.3 ns remain for the wire from the pin to the register (estimate). That is why no logic stands between a read pin and its register.
 
 Crossbars
 ~~~~~~~~~
