@@ -310,6 +310,74 @@ module tb_cfg_cdc;
     end
   end
 
+  // Held status from the rise of each request to its capture in the ring.
+  // The held copy is sampled on the falling core_clk edge, after it has
+  // settled, because a change of it does not wake a process in the two-state
+  // simulator.
+  logic [29:0] held_status;
+  logic [29:0] held_last;
+  logic [29:0] held_at_request;
+  bit          request_sampled = 1'b1;
+  realtime     core_edge_at = 0.0;
+  realtime     status_rose_at = 0.0;
+  realtime     hold_changed_at = 0.0;
+  realtime     status_captured_at = 0.0;
+  int          status_captures = 0;
+
+  assign held_status = {dut.hold_status[1], dut.hold_status[0]};
+
+  always @(posedge core_clk) begin
+    core_edge_at = $realtime;
+  end
+
+  always @(posedge dut.status_req) begin
+    status_rose_at = $realtime;
+    request_sampled = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (held_status !== held_last) begin
+      hold_changed_at = core_edge_at;
+      held_last = held_status;
+    end
+    if (!request_sampled) begin
+      held_at_request = held_status;
+      request_sampled = 1'b1;
+    end
+  end
+
+  // A capture before the first falling edge after the request's rise sees
+  // the held copy of that rising edge, with no core_clk edge between
+  always @(posedge ring_clk) begin
+    if (core_reset_seen && ring_reset_seen && dut.status_capture === 1'b1) begin
+      realtime changed_at;
+      changed_at = (held_status !== held_last) ? core_edge_at : hold_changed_at;
+      status_captures++;
+      status_captured_at = $realtime;
+      if (request_sampled && held_status !== held_at_request) begin
+        fail($sformatf("held status %h captured at %0.3f ns, %h when its request rose at %0.3f ns, changed at %0.3f ns (core reset at %0.3f ns)",
+                       held_status, $realtime, held_at_request, status_rose_at, changed_at, core_reset_at));
+      end
+    end
+  end
+
+  // Ring status during a transfer cut by a core reset
+  bit          status_watch = 1'b0;
+  logic [29:0] watch_old;
+  logic [29:0] watch_new;
+  int          status_reads = 0;
+
+  always @(negedge ring_clk) begin
+    if (status_watch) begin
+      logic [29:0] v;
+      v = {ring_status[1], ring_status[0]};
+      status_reads++;
+      if (v !== watch_old && v !== watch_new && v !== '0) begin
+        fail($sformatf("ring status %h is neither old %h, new %h nor 0", v, watch_old, watch_new));
+      end
+    end
+  end
+
   // One write to a set from the ring's clock
   task automatic ring_write(int set);
     logic [PROC_W-1:0] v;
@@ -331,8 +399,10 @@ module tb_cfg_cdc;
   endtask
 
   task automatic status_change();
-    logic [29:0] v;
-    v = 30'($urandom);
+    status_set(30'($urandom));
+  endtask
+
+  task automatic status_set(logic [29:0] v);
     @(negedge core_clk);
     status_value = v;
     status_request = 1'b1;
@@ -380,6 +450,11 @@ module tb_cfg_cdc;
     int ring_ps;
     realtime step;
     int steps;
+    realtime minimum_reset;
+    realtime status_step;
+    int status_steps;
+    int status_trials;
+    int late_captures;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -410,6 +485,8 @@ module tb_cfg_cdc;
       landed_index[set] = 0;
     end
     status_index = 0;
+    status_trials = 0;
+    late_captures = 0;
     history_reset_ring();
     status_history.push_back('0);
     clocks_on = 1'b1;
@@ -524,6 +601,48 @@ module tb_cfg_cdc;
       end
     end
 
+    // Core reset alone during a status transfer, from the rise of the
+    // request to past its capture in the ring, in steps of a quarter of the
+    // faster clock's period. The reset is held for its minimum length of
+    // 200 ns in every clock pairing.
+    minimum_reset = 200.0;
+    status_step = ((core_period < ring_period) ? core_period : ring_period) / 4.0;
+    status_steps = int'((4.0 * ring_period + 2.0 * core_period) / status_step);
+    for (int offset = 0; offset < status_steps; offset++) begin
+      logic [29:0] old_status;
+      logic [29:0] new_status;
+      realtime reset_time;
+
+      old_status = 30'($urandom);
+      while (old_status == '0) begin
+        old_status = 30'($urandom);
+      end
+      status_set(old_status);
+      check_settled($sformatf("status before core reset at step %0d", offset));
+
+      new_status = 30'($urandom);
+      while (new_status == '0 || new_status == old_status) begin
+        new_status = 30'($urandom);
+      end
+      watch_old = old_status;
+      watch_new = new_status;
+      status_watch = 1'b1;
+      status_set(new_status);
+      @(posedge dut.status_req);
+      #(offset * status_step + $urandom_range(999) * status_step / 1000.0);
+      reset_time = $realtime;
+      core_rst_raw = 1'b0;
+      #(minimum_reset);
+      core_rst_raw = 1'b1;
+      status_trials++;
+      if (status_captured_at > reset_time) begin
+        late_captures++;
+      end
+      status_history.push_back('0);
+      check_settled($sformatf("status after core reset at step %0d", offset));
+      status_watch = 1'b0;
+    end
+
     // Core reset during the resend that follows a core reset
     for (int offset = 0; offset < steps; offset++) begin
       pulse_core_reset();
@@ -559,6 +678,8 @@ module tb_cfg_cdc;
 
     $display("crossing: core %0.3f ns, ring %0.3f ns, %0d captures, %0d checks, %0d delivery checks, %0d errors",
              core_period, ring_period, captures, checks, delivery_checks, errors);
+    $display("status under core reset: %0d trials, %0d captured after the reset fell, %0d status captures and %0d ring reads checked",
+             status_trials, late_captures, status_captures, status_reads);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
