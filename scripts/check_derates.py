@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -10,6 +11,47 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MODES = ["constraints/func.sdc", "constraints/shift.sdc"]
+
+
+SRAM_MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"]
+EARLY_CHECK_DERATE = 0.87
+
+
+def hold_values(path):
+    """Every value of the hold and removal tables in a Liberty file."""
+    text = Path(path).read_text()
+    values = []
+    for found in re.finditer(r"timing_type\s*:\s*\"?(hold|removal)_\w+", text):
+        rest = text[found.end():]
+        following = re.search(r"timing_type\s*:|\bpin\s*\(", rest)
+        group = rest[:following.start()] if following else rest
+        for table in re.findall(r"values\s*\(([^)]*)\)", group):
+            values += [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", table)]
+    return values
+
+
+def check_hold_signs(lib_dir):
+    """The early check derate below 1 scales each hold time towards 0, which makes
+    the check harder only while every hold time of the macros is at or below 0."""
+    failures = 0
+    for macro in SRAM_MACROS:
+        path = Path(lib_dir) / f"{macro}.lib"
+        if not path.is_file():
+            print(f"FAIL  {macro}: no Liberty view at {path}")
+            failures += 1
+            continue
+        values = hold_values(path)
+        if not values:
+            print(f"FAIL  {macro}: no hold or removal table in {path}")
+            failures += 1
+        elif max(values) > 0:
+            print(f"FAIL  {macro}: hold time {max(values):+.3f} ns above 0, which the early check derate "
+                  f"{EARLY_CHECK_DERATE} would relax")
+            failures += 1
+        else:
+            print(f"ok    {macro}: {len(values)} hold values from {min(values):.3f} to {max(values):.3f} ns, "
+                  f"so the early check derate {EARLY_CHECK_DERATE} moves each towards 0")
+    return failures
 
 
 def main():
@@ -28,7 +70,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    failures = 0
+    failures = check_hold_signs(args.sram_lib_dir)
     for sdc in args.sdc or MODES:
         mode = Path(sdc).stem
         environment = dict(os.environ, NRX_NETLIST=str(Path(args.netlist).resolve()),
@@ -52,7 +94,7 @@ def main():
             failures += 1
 
     if failures:
-        print(f"FAIL derates: {failures} mode(s) failed")
+        print(f"FAIL derates: {failures} failure(s)")
         sys.exit(1)
     print("PASS derates")
 

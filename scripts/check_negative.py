@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BAD = ROOT / "build/checks/bad"
-CASES = ["reset", "uplink", "derates", "derates-old", "scan", "trunks"]
+CASES = ["reset", "uplink", "derates", "derates-old", "derates-hold", "scan", "trunks"]
 
 
 def damaged(source, script, target):
@@ -35,6 +35,16 @@ def prepare(case, args):
         copy = damaged(args.synth_netlist, "uplink_extra_stage.sed", "nrx_uplink_stage.v")
         return ([python, "scripts/check_uplink.py", "--netlist", str(copy), "--simulate", "netlist",
                  "--out", str(BAD / "uplink")], ["ul_in_valid: 3 register stages", "UPLINK mismatch"])
+    if case == "derates-hold":
+        libs = BAD / "sram_libs"
+        libs.mkdir(parents=True, exist_ok=True)
+        damaged(Path(args.sram_lib_dir) / "sky130_sram_2kbyte_1rw1r_32x512_8.lib", "sram_hold_positive.sed",
+                "sram_libs/sky130_sram_2kbyte_1rw1r_32x512_8.lib")
+        other = Path(args.sram_lib_dir) / "sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
+        (libs / other.name).write_text(other.read_text())
+        return ([python, "scripts/check_derates.py", "--netlist", str(args.synth_netlist), "--sram-lib-dir", str(libs),
+                 "--out", str(BAD / case)],
+                ["sky130_sram_2kbyte_1rw1r_32x512_8: hold time +0.056 ns above 0"])
     if case in ("derates", "derates-old"):
         script = "derate_changed.sed" if case == "derates" else "derate_old.sed"
         common = damaged(ROOT / "constraints/nrx_common.sdc", script, f"nrx_common_{case}.sdc")
@@ -47,7 +57,7 @@ def prepare(case, args):
                     ["sky130_sram_2kbyte_1rw1r_32x512_8 late derate 2.2000, expected 2.43",
                      "no sky130_sram_1kbyte_1rw1r_8x1024_8 cell_check late setting"])
         return ([python, "scripts/check_derates.py", "--netlist", str(args.synth_netlist), "--sdc", str(func),
-                 "--out", str(BAD / case)], expected)
+                 "--sram-lib-dir", str(args.sram_lib_dir), "--out", str(BAD / case)], expected)
     if case == "scan":
         copy = damaged(args.stitched_netlist, "scan_cut.sed", "nrx_scan_cut.v")
         return ([python, "scripts/check_scan.py", "--netlist", str(copy), "--out", str(BAD / "scan")],
@@ -63,6 +73,7 @@ def main():
     parser.add_argument("cases", nargs="*", help=f"cases to run, of {', '.join(CASES)} (default all)")
     parser.add_argument("--synth-netlist", default=str(ROOT / "build/flow/synth/engines4/nrx.v"))
     parser.add_argument("--stitched-netlist", default=str(ROOT / "build/checks/nrx_placed.v"))
+    parser.add_argument("--sram-lib-dir", default=str(ROOT / "build/flow/lib"))
     args = parser.parse_args()
 
     unknown = [case for case in args.cases if case not in CASES]
