@@ -44,16 +44,20 @@ class Failures:
         # open while its figure is no worse than the one the row starts with;
         # in a strict run, and for a row without a figure, it fails as well.
         row = f"floorplan-{group}"
-        listed = not ok and row in self.pending
         bound = pending_figure(self.pending.get(row, ""))
-        if listed and self.strict:
+        note = ""
+        if ok:
+            verdict = "PASS"
+        elif row not in self.pending:
+            verdict = "FAIL"
+        elif self.strict:
             verdict, note = "FAIL", f" (listed as {row}; a strict run fails on it)"
-        elif listed and (figure is None or bound is None):
+        elif figure is None or bound is None:
             verdict, note = "FAIL", f" (the pending row {row} gives no figure for this miss)"
-        elif listed and figure > bound + 1e-9:
+        elif figure > bound + 1e-9:
             verdict, note = "FAIL", f" (worse than the {bound:g}% of the pending row {row})"
         else:
-            verdict, note = "PASS" if ok else "OPEN", ""
+            verdict = "OPEN"
         print(f"{verdict}  {group}: {text}{note}")
         if verdict == "FAIL":
             self.items.append(f"{group}: {text}{note}")
