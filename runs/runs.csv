@@ -111,3 +111,5 @@ r34,route stage with the useful-skew delay cell one size up (clkdlybuf4s15_2; 2 
 signoff-a5c3dbd,sign-off run with --record (trunk lifting; 4.0 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst
 r35,trunk lifting with stacks nearer the other end and short met3 branches redrawn on the routed database of signoff-a5c3dbd (4.0 -> 2.2 um off the rule; 0 router violations),4,3116 x 1948,,,,,,0,,closure_6.rst
 signoff-f7f125f,sign-off run with --record (trunk lifting with stacks nearer the other end and short branches redrawn; 2.2 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst
+r36,global routing of commit c7ffef5 (new netlist and SRAM derates; placed anew) timed with the new SRAM derates and again with 2.2 late and no check derate: the same worst setup -1.81 ns; total -26.37 ns and 124 failing ends; 16834 tracks of overflow against 12350 on the placement of commit f7f125f,4,3116 x 1948,,-1.81,-26.37,,16834,,,closure_7.rst
+signoff-b281668,sign-off run with --record (held status's settle stages and SRAM check derates; new placement: setup -0.438 ns on 68 ends; 110 pins over the slew limit; 33.2 um of trunk wire off the rule),4,3116 x 1948,92320,-0.438,-7.749,0.120,16834,0,1.543,closure_7.rst
