@@ -1,5 +1,5 @@
 Closure 7: the held status under a core reset, the SRAMs' check derates, and a new placement
-==========================================================================================
+============================================================================================
 
 Three faults were mended in one change of the layout:
 
