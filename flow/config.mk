@@ -68,14 +68,16 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(NRX_ROOT)/flow/repair_limits.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Target density 0.1 above the uniform one. With the chains stitched after
+# Target density 0.05 above the uniform one. With the chains stitched after
 # placement the wire no longer asks for packing: an addition of 0.35 left
 # 23,869 tracks of global-route overflow in the packed middle band, 0.20
-# left 15,565 and 0.10 left 11,688 (runs/route_6.rst). Cells swell in
-# crowded places until routes would fill 80% of the tracks, the share that
-# detailed routing on met1 to met4 can take, and no place is packed beyond
-# 90%.
-export PLACE_DENSITY_LB_ADDON = 0.10
+# left 15,565 and 0.10 left 11,688 (runs/route_6.rst). The present netlist
+# at 0.10 left 16,772, and the nets that global routing then took round the
+# middle band cost 1.4 ns of setup after the repair; at 0.05 it left 13,750
+# and setup was met there (runs/closure_8.rst). Cells swell in crowded
+# places until routes would fill 80% of the tracks, the share that detailed
+# routing on met1 to met4 can take, and no place is packed beyond 90%.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.8 -routability_max_density 0.9
 
 # Repair margins for the two corners
