@@ -75,11 +75,8 @@ set trunk_hold [expr {min([worst_slack -min], 0.10)}]
 utl::info FLW 994 "trunk repair: setup and hold on the max rules held to [format %.3f $trunk_setup] and\
   [format %.3f $trunk_hold] ns"
 
-# One trunk net and its neighbours a trial, largest first, in two passes.
-# The router has left 735 to 1,161 um off the rule on the present
-# placement; from the latter, 80 trials left 240 um and 160 left 97 um
-# (runs/closure_8.rst).
-set trunk_trials 160
+# One trunk net and its neighbours a trial, largest first, in two passes
+set trunk_trials 80
 set trial 0
 set trunk_kept 0
 set trunk_held {}
