@@ -113,3 +113,21 @@ r35,trunk lifting with stacks nearer the other end and short met3 branches redra
 signoff-f7f125f,sign-off run with --record (trunk lifting with stacks nearer the other end and short branches redrawn; 2.2 um off the rule),4,3116 x 1948,91060,0.243,0,0.100,,0,1.508,closure_6.rst
 r36,global routing of commit c7ffef5 (new netlist and SRAM derates; placed anew) timed with the new SRAM derates and again with 2.2 late and no check derate: the same worst setup -1.81 ns; total -26.37 ns and 124 failing ends; 16834 tracks of overflow against 12350 on the placement of commit f7f125f,4,3116 x 1948,,-1.81,-26.37,,16834,,,closure_7.rst
 signoff-b281668,sign-off run with --record (held status's settle stages and SRAM check derates; new placement: setup -0.438 ns on 68 ends; 110 pins over the slew limit; 33.2 um of trunk wire off the rule),4,3116 x 1948,92320,-0.438,-7.749,0.120,16834,0,1.543,closure_7.rst
+r37,global routing of the netlist of commit b281668 with the target density 0.05 above the uniform one (0.10 before); setup after the repair at global routing +0.02 ns against -1.60 ns,4,3116 x 1948,92320,0.02,0,,13750,,,closure_8.rst
+r38,global routing with cells swelling to 70% of the tracks (80% before); not kept,4,3116 x 1948,92320,-0.86,-4.44,,15988,,,closure_8.rst
+r39,global routing with the density of r37 and the swelling of r38; not kept,4,3116 x 1948,92320,-0.18,-2.09,,17364,,,closure_8.rst
+signoff-07b5a18,sign-off run with --record (placement of r37; the ECO kept none of its rounds): setup -0.165 ns on 18 ends; 83 pins over the slew limit at ss; clock-pin slew 135.8 ps; 5.5 um of trunk wire off the rule,4,3116 x 1948,92320,-0.165,-1.231,0.099,13750,0,1.511,closure_8.rst
+r40,route stage of r37 with 1% of the period worth 20% of cell area in the ECO alone; ECO -0.264 ns on the max rules (-0.413 before),4,3116 x 1948,,-0.264,-13.40,0.103,,0,,closure_8.rst
+r41,route stage with that price from the clock tree on; repair at global routing +0.040 ns on its own view; routed -0.273 ns before the ECO and -0.137 ns after it; kept,4,3116 x 1948,,-0.137,-3.67,0.067,13485,0,,closure_8.rst
+r42,as r41 with a setup margin of 0.2 ns at the tree and at global routing; routed -0.442 ns; not kept,4,3116 x 1948,,-0.442,-5.08,0.069,13758,0,,closure_8.rst
+r43,ECO of r41 with a hold margin of 0.05 ns; every round lost setup and was taken back,4,3116 x 1948,,-0.271,-5.47,0.067,,0,,closure_8.rst
+r44,ECO of r41 with the limits left out of the setup and hold rounds and a hold margin of 0.05 ns: three rounds kept; trunk repair of 160 trials 1160.6 -> 96.9 um; widening 10.4 um; lifting 3.6 um in three pieces,4,3116 x 1948,,-0.137,-0.51,0.069,,0,,closure_8.rst
+r45,ECO of r44 with the judged limits repair at no margin (all its rounds taken back); sign-off's slack and electrical checks: setup +0.079 ns; 61 slew pins at ss,4,3116 x 1948,,0.079,,0.112,,,,closure_8.rst
+r46,ECO of r44 with one kept limits pass at no margin and setup rounds after it; sign-off: setup +0.094 ns; 26 slew pins at ss,4,3116 x 1948,,0.094,,0.110,,,,closure_8.rst
+r47,as r46 with a 10% margin; sign-off: setup +0.100 ns; 14 slew pins at ss,4,3116 x 1948,,0.100,,0.116,,,,closure_8.rst
+r48,three limits passes at no margin without sizing up the drivers of long nets; sign-off: setup -0.183 ns; 12 slew pins at ss,4,3116 x 1948,,-0.183,,0.111,,,,closure_8.rst
+r49,three limits passes at no margin; sign-off: setup -0.024 ns; 10 slew pins at ss,4,3116 x 1948,,-0.024,,0.110,,,,closure_8.rst
+r50,three limits passes at a 10% margin; sign-off: setup +0.048 ns; 5 slew pins at ss,4,3116 x 1948,,0.048,,0.116,,,,closure_8.rst
+r51,three limits passes at a 25% margin; sign-off: setup -0.044 ns; 5 slew pins at ss,4,3116 x 1948,,-0.044,,0.112,,,,closure_8.rst
+r52,route stage of r41 with each useful-skew leaf cell at the centre of its registers in place of the old leaf cell's place; trunk repair 482.3 -> 139.5 um in 138 trials; widening and lifting 12.1 um in six pieces; ECO -0.410 ns; not kept,4,3116 x 1948,,-0.410,,0.068,,0,,closure_8.rst
+signoff-84ed7c6,sign-off run with --record stopped in the trunk widening (price from the tree on; ECO of r50 with a fourth limit pass; 160 trunk repair trials 1427.3 -> 336.2 um; 79 widening paths refused); ECO -0.142 ns on the max rules; flow changes taken out again,4,3116 x 1948,92320,-0.142,-0.732,0.068,13485,,,closure_8.rst
