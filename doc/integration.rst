@@ -318,9 +318,9 @@ Every figure through the SRAMs rests on their typical view and is an estimate, a
 After release 1.0
 ~~~~~~~~~~~~~~~~~
 
-The views and figures of this note remain those of release 1.0. The flow has changed since (run records "Closure 1" to "Closure 7"): the registers of the SRAM faces under the lower extrinsic banks stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, the reset tree carries repeaters of its own, the clock tree is built to a skew limit of 0.50 ns with 518 capture registers clocked about 0.2 ns later on leaf cells of their own (none of them on a port path), the ECO after routing extracts with the kit's max rules and ends with a repair of the limits, the met3 tracks lie half a pitch off the kit's, and the contacts that the cells' layouts hold beside some pins and their LEF leaves out are kept clear by a last detailed route, the broken pieces of the clock trunks are routed again, one trunk net and its neighbours at a time, trunk paths left at single width are widened in place, short met1 and met2 trunk wires at the cells' pins are lifted onto met3 or met4, and short met3 branches bent round supply via stacks are drawn again at double width. The sign-off run of commit f7f125f passes (setup +0.243 ns, hold +0.100 ns, sign-off's port skew 0.302 ns, core_clk's mean arrival 3.564 ns at ss with its 475 port registers from -0.230 to +0.196 ns of it); the trunk report (2.2 um of 133.7 mm off the rule) and the middle band's density (73.1%) stay open. ``make handoff`` ran on that layout in the sign-off clone and its check of the views passed, but no new release was made.
+The views and figures of this note remain those of release 1.0. The RTL and the flow have changed since. The held status does not load during a core reset or in the two core_clk cycles after it, so that ``STATUS0`` and ``STATUS1`` never show a status that changed under a transfer. The SRAMs take derates of 2.43 late and 0.87 early on their delays and on their setup and hold times, where release 1.0's views rest on 2.2 late and no derate on their checks. In the layout, the registers of the SRAM faces under the lower extrinsic banks stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, the reset tree carries repeaters of its own, and the clock tree is built to a skew limit of 0.50 ns with 606 capture registers clocked about 0.2 ns later on leaf cells of their own (none of them on a port path). The ECO after routing extracts with the kit's max rules and ends with a repair of the limits, the met3 tracks lie half a pitch off the kit's, the contacts that the cells' layouts hold beside some pins and their LEF leaves out are kept clear, and the clock trunks are routed again, widened and lifted where the router left them off the rule (run records "Closure 1" to "Closure 8").
 
-Since commit b281668 the held status does not load during a core reset or in the two core_clk cycles after it, so that ``STATUS0`` and ``STATUS1`` never show a status that changed under a transfer, and the SRAMs take derates of 2.43 late and 0.87 early on their delays and on their setup and hold times, where release 1.0's views rest on 2.2 late and no derate on their checks. The sign-off run of that commit placed the netlist anew and fails on setup at ss (-0.438 ns on 68 ends inside the block), on slew at 110 pins and clock-pin slew at 44 pins, and on the derate check, which takes the SRAMs' early check derate for one that relaxes their hold checks (run record "Closure 7"). Its port figures pass: core_clk's mean arrival is 4.013 ns at ss, its 475 port registers lie from -0.210 to +0.231 ns of it, and sign-off's port skew is 0.232 ns. ``make handoff`` was not run on that layout, so the top should keep to release 1.0's views until a new release is made.
+The recorded sign-off run of commit 07b5a18 fails on setup at ss (-0.165 ns on 18 ends inside the block), on slew at 83 pins inside the block, and on the derate check, which takes the SRAMs' early check derate for one that relaxes their hold checks (run record "Closure 8"). Its port figures pass: core_clk's mean arrival is 3.606 ns at ss, its 475 port registers lie from -0.243 to +0.159 ns of it, and sign-off's port skew is 0.344 ns; ring_clk's 265 port registers lie within 0.018 ns of its mean arrival of 1.446 ns. ``make handoff`` was not run on that layout, so the top should keep to release 1.0's views until a new release is made.
 
 Pins
 ----
