@@ -28,6 +28,9 @@ export NRX_TRUNK_LIFT_TCL := $(abspath tools/trunk_lift.tcl)
 # tree by the layout tool's per-net setting, sourced by the global-route hook
 # and by the ECO stage
 export NRX_NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
+
+# Price of speed in the timing repairs, sourced by the clock tree's hook
+export NRX_REPAIR_PRICE_TCL := $(abspath tools/repair_price.tcl)
 PNR_SHELL := $(LAYPNR) -no_init -exit
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
