@@ -12,6 +12,13 @@ estimate_parasitics -placement
 # miss, where their own paths out have time in hand
 source [file join [file dirname [info script]] useful_skew.tcl]
 
+# Price of speed for the repairs from here on (NRX_REPAIR_PRICE_TCL, from
+# the tools' make include), kept in the database for the later stages
+if {![info exists ::env(NRX_REPAIR_PRICE_TCL)]} {
+  utl::error FLW 965 "NRX_REPAIR_PRICE_TCL is not set: the repairs would stop short of the clock"
+}
+source $::env(NRX_REPAIR_PRICE_TCL)
+
 repair_timing_helper
 repair_design_helper
 detailed_placement

@@ -32,7 +32,7 @@ $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)
 cts: $(ROUTE_RESULTS)/4_cts.odb
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl flow/padding.tcl \
-		constraints/func.sdc constraints/nrx_common.sdc flow/useful_skew.tcl $(ROUTE_CONFIG)
+		constraints/func.sdc constraints/nrx_common.sdc flow/useful_skew.tcl $(NRX_REPAIR_PRICE_TCL) $(ROUTE_CONFIG)
 	$(ROUTE_ORFS) do-cts
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
