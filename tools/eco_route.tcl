@@ -1,41 +1,24 @@
-# ECO on the routed database, run after detailed routing (POST_DETAIL_ROUTE_TCL):
-# setup, hold, slew and capacitance repaired on extracted wires, each round
-# placed, routed and extracted again, and a round that brings violations or
-# loses slack is taken back.
-#
-# - Rounds: route-6's ECO of three rounds ended at -0.29 ns of setup, short
-#   of its target, and the tool's own message named -all_gains; with
-#   -more_rounds and -all_gains a second ECO on that database reached
-#   -0.21 ns. On closure-e three rounds ended with all made and four slew
-#   pins left at sign-off, and the message named -rounds; six rounds left
-#   one (closure-h, runs/closure_1.rst).
-# - Extraction: sign-off extracts the slow corner with the kit's max
-#   calibre rules (the fast one with min). On the platform's rules the ECO
-#   read +0.05 ns where sign-off read -0.43 ns; on the max rules it read
-#   -0.25 ns. The ECO therefore extracts with the max rules, aims 0.15 ns
-#   above zero for the rest, and asks 0.10 ns of hold, since the max rules
-#   make the fast corner's wires slower than sign-off's min rules do.
-# - Limits: sign-off read slews up to 0.99 ns at ss where the ECO read them
-#   within 0.75 ns, so the design repair aims 25% below the slew limit and
-#   10% below the capacitance limits.
+# ECO on the routed database, run after detailed routing (POST_DETAIL_ROUTE_TCL).
+# Sign-off extracts the slow corner with the kit's max calibre rules, and so
+# does every step here. On these rules the ECO has read setup 0.15 to 0.30 ns
+# below sign-off, so it aims 0.15 ns above zero.
 set rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]
 if {![file exists $rules]} {
   utl::error FLW 981 "no extraction rules $rules"
 }
 source $::env(NRX_NET_LAYERS_TCL)
-repair_routed_timing -rounds 6 -more_rounds -all_gains -setup_margin 0.15 -hold_margin 0.10 \
-  -design_args {-slew_margin 25 -cap_margin 10} \
+
+# Setup and hold first, in rounds that are routed and extracted again and
+# taken back when they lose. These rounds leave the limits alone: repeaters
+# for slew on a routed layout go where their wires went round, and a round
+# that routed some 3,400 nets again for them lost over 1 ns of setup and was
+# taken back, so none of its setup repair stayed. Hold aims 0.05 ns above
+# zero; sign-off has read it 0.04 ns better than this view, and at 0.10 ns
+# the first round put 1,246 delay buffers on scan inputs (runs/closure_8.rst).
+repair_routed_timing -rounds 6 -more_rounds -all_gains -setup_margin 0.15 -hold_margin 0.05 -skip_design \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_time_limit 1800]
 
-# A last repair for the limits alone. The rounds above are judged on setup,
-# hold and limits together, and a round that mends slews but costs setup
-# slack is taken back: on run r9 (runs/closure_2.rst) rounds 3 to 5 were
-# undone and 63 pins stayed over the slew limit at ss at sign-off. Here
-# setup counts as met down to -1 ns, so a round is judged on the limits and
-# hold alone. Its repeaters' own wires can go round in turn: two rounds
-# left 3 such nets over the limit on run r10, so it takes four and more.
-#
 # The core reset tree's nets above its leaves are kept from the repairs
 # (flow/reset_tree.tcl). Where the router took one of them round a macro
 # (run r10: a 600 um repeater net with 2.24 mm of wire, 0.76 ns of slew at
@@ -57,19 +40,46 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 982 "core reset tree nets open to the last repair, over 0.60 ns of slew: [llength $opened] $opened"
-repair_routed_timing -rounds 4 -more_rounds -skip_hold -setup_margin -1.0 \
-  -design_args {-slew_margin 25 -cap_margin 10} \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_time_limit 900]
+
+# Slew and capacitance in passes of their own, each followed by setup and
+# hold rounds that win back what its repeaters cost. A pass is not taken
+# back. Its repeaters can land where their own wires go round, so each pass
+# leaves fewer pins over but seldom none. There are three passes at most,
+# and they stop sooner when one leaves no fewer than the pass before: a
+# fourth pass left as many pins as the third and lost 0.04 ns of setup.
+# Sign-off reads the slew of long nets 10 to 20% above this extraction, so
+# the repair keeps 10% in hand; one pass left 14 pins over at sign-off and
+# three left 5 (runs/closure_8.rst).
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set limit_passes 3
+set previous -1
+for {set pass 1} {$pass <= $limit_passes} {incr pass} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  set over [limit_violations]
+  utl::info FLW 989 "limits pass $pass: $over pins over, setup [format %.3f [worst_slack -max]] ns"
+  if {$over == 0 || ($previous >= 0 && $over >= $previous)} break
+  set previous $over
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_time_limit 900
+  repair_routed_timing -rounds 4 -more_rounds -all_gains -setup_margin 0.15 -hold_margin 0.05 -skip_design \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_time_limit 900]
+}
+extract_parasitics -for_timing -ext_model_file $rules
+utl::info FLW 979 "after the limits passes: [limit_violations] pins over, setup [format %.3f [worst_slack -max]] ns"
 
 # Drivers of long nets that the router took round, sized up. The last
-# repair's own repeaters can land where their wires go round again, and its
-# rounds that mend them are undone for the setup slack that they cost (run
-# r10: three such nets, up to 1.46 mm for a box of 353 x 440 um, 1.10 ns
-# of slew at ss). A buffer or inverter that drives a net of over 500 um
-# with a load over 0.65 ns of slew on the max-rule extraction takes the
-# largest cell of its kind; the cells are legalized and their nets routed
-# again.
+# pass's own repeaters can land where their wires go round again (run r10:
+# three such nets, up to 1.46 mm for a box of 353 x 440 um, 1.10 ns of slew
+# at ss). A buffer or inverter that drives a net of over 500 um with a load
+# over 0.65 ns of slew on the max-rule extraction takes the largest cell of
+# its kind; the cells are legalized and their nets routed again. It also
+# mends setup: without it the same passes ended 0.16 ns worse at sign-off.
 extract_parasitics -for_timing -ext_model_file $rules
 set block [ord::get_db_block]
 set db [ord::get_db]
