@@ -75,15 +75,22 @@ set trunk_hold [expr {min([worst_slack -min], 0.10)}]
 utl::info FLW 994 "trunk repair: setup and hold on the max rules held to [format %.3f $trunk_setup] and\
   [format %.3f $trunk_hold] ns"
 
-# One trunk net and its neighbours a trial, largest first, in two passes
-set trunk_trials 80
-set trial 0
-set trunk_kept 0
 set trunk_held {}
 set block [ord::get_db_block]
 find_trunk_pieces $trunk_work start 0
 set trunk_start $trunk_off_rule_um
-set trunk_best $trunk_off_rule_um
+
+# Paths that the router left at the default width, widened in place where
+# they have room, before any trial routes nets again (tools/trunk_widen.tcl)
+set trunk_widen_trials 0
+source $::env(NRX_TRUNK_WIDEN_TCL)
+
+# One trunk net and its neighbours a trial, largest first, in passes of
+# growing halo
+set trunk_trials 80
+set trial 0
+set trunk_kept 0
+set trunk_repair_start $trunk_best
 foreach halo {3 6 10} {
   if {$trunk_best == 0 || $trial >= $trunk_trials} break
   find_trunk_pieces $trunk_work groups$halo $halo
@@ -131,12 +138,13 @@ foreach halo {3 6 10} {
     }
   }
 }
-utl::info FLW 993 "trunk repair: [format %.1f $trunk_start] -> [format %.1f $trunk_best] um of trunk wire\
+utl::info FLW 993 "trunk repair: [format %.1f $trunk_repair_start] -> [format %.1f $trunk_best] um of trunk wire\
   off the rule, $trunk_kept of $trial trials kept"
 
-# Paths that the router left at the default width are then widened in
-# place where they have room (tools/trunk_widen.tcl), and the short met1
-# and met2 wires left at the pins lifted onto met3 or met4 where they have
-# room (tools/trunk_lift.tcl)
+# Paths at the default width widened in place again, then beside their
+# signal nets in at most 24 trials (tools/trunk_widen.tcl), and the short
+# met1 and met2 wires left at the pins lifted onto met3 or met4 where they
+# have room (tools/trunk_lift.tcl)
+set trunk_widen_trials 24
 source $::env(NRX_TRUNK_WIDEN_TCL)
 source $::env(NRX_TRUNK_LIFT_TCL)

@@ -1,22 +1,29 @@
-# Clock trunk widening, the last step of the trunk repair
-# (tools/trunk_repair.tcl). Where the router leaves a path of a trunk net on
-# met3 or met4 at the default width (written TAPER), that path alone is
-# given the net's own double-width rule in place, its centre line and vias
-# unchanged. On the layout of commit 564e53e 47 of the 50 such paths
-# (17.8 um off the rule) had room for the double width, and the three that
-# had not met a supply via stack or a signal wire within spacing.
+# Clock trunk widening, a step of the trunk repair (tools/trunk_repair.tcl),
+# sourced twice: once before the repair's trials and once after them. Where
+# the router leaves a path of a trunk net on met3 or met4 at the default
+# width (written TAPER), that path alone is given the net's own double-width
+# rule in place, its centre line and vias unchanged. On the layout of commit
+# 564e53e 47 of the 50 such paths (17.8 um off the rule) had room for the
+# double width, and the three that had not met a supply via stack or a
+# signal wire within spacing. After the ECO's limit passes, 1,414 of the
+# 1,427 um off the rule were such paths on met3 and met4.
 #
 # 1. In place: each such path is widened alone and kept if the router's
-#    check finds no violation anywhere.
-# 2. Where a signal net's wire stands within spacing, the path is widened
-#    and that net's wires are routed again, kept only under the trunk
-#    repair's own terms: trunk wire off the rule goes down, no router
-#    violation, no detour, slew within 0.60 ns and setup and hold within
-#    5 ps on the max rules; up to three router seeds a path.
+#    check finds no violation anywhere. Nothing is routed again, so no
+#    other trunk moves; this is why it comes before the repair's trials,
+#    which route nets again and leave them to the paths that have no room.
+# 2. After the trials only (trunk_widen_trials above 0): where a signal
+#    net's wire stands within spacing, the path is widened and that net's
+#    wires are routed again, kept only under the trunk repair's own terms:
+#    trunk wire off the rule goes down, no router violation, no detour,
+#    slew within 0.60 ns and setup and hold within 5 ps on the max rules;
+#    up to three router seeds a path, and trunk_widen_trials trials in all,
+#    so that the time of the step does not follow the wire left off the
+#    rule (about 50 s a trial at four threads).
 #
 # Uses the trunk repair's procedures and figures (find_trunk_pieces,
 # router_violations, wire_lengths, worst_slew, trunk_rules, trunk_setup,
-# trunk_hold, trunk_work, trunk_best).
+# trunk_hold, trunk_work, trunk_best, trunk_held, trunk_widen_trials).
 
 # A wire as a list of its encoding steps, and back. Junctions are numbered
 # by position, so they are mapped anew when a rule is added.
@@ -148,7 +155,8 @@ proc trunk_check_neighbours {report trunk} {
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-find_trunk_pieces $trunk_work widen_start 0
+set widen_round [expr {$trunk_widen_trials > 0 ? "after" : "before"}]
+find_trunk_pieces $trunk_work widen_${widen_round}_start 0
 set widen_start $trunk_off_rule_um
 set widen_pieces [dict create]
 foreach piece $trunk_piece_list {
@@ -158,7 +166,7 @@ foreach piece $trunk_piece_list {
 
 # 1. Each path in place, kept if the router's check finds no more
 # violations than before
-set widen_base [router_violations $trunk_work widen_base]
+set widen_base [router_violations $trunk_work widen_${widen_round}_base]
 set widened 0
 set refused {}
 dict for {name pieces} $widen_pieces {
@@ -188,15 +196,16 @@ dict for {name pieces} $widen_pieces {
     }
   }
 }
-find_trunk_pieces $trunk_work widen_place 0
-utl::info FLW 986 "trunk widening in place: $widened paths widened, [llength $refused] refused,\
-  [format %.1f $widen_start] -> [format %.1f $trunk_off_rule_um] um off the rule"
+find_trunk_pieces $trunk_work widen_${widen_round}_place 0
+utl::info FLW 986 "trunk widening in place $widen_round the trials: $widened paths widened,\
+  [llength $refused] refused, [format %.1f $widen_start] -> [format %.1f $trunk_off_rule_um] um off the rule"
 set trunk_best $trunk_off_rule_um
 
 # 2. Paths refused beside signal nets: widened, and those nets routed again
-# under up to three router seeds
+# under up to three router seeds, trunk_widen_trials trials in all
 set widen_trial 0
 foreach entry $refused {
+  if {$widen_trial >= $trunk_widen_trials} break
   lassign $entry name where neighbours
   set nets {}
   foreach other $neighbours {
@@ -205,6 +214,7 @@ foreach entry $refused {
   if {![llength $nets]} continue
   set net [$block findNet $name]
   foreach seed {1 2 3} {
+    if {$widen_trial >= $trunk_widen_trials} break
     set steps [trunk_wire_steps [$net getWire]]
     set candidate {}
     foreach path [trunk_thin_paths $steps [dict get $widen_pieces $name] $units] {
@@ -247,5 +257,7 @@ foreach entry $refused {
       [llength $detoured] nets, $figures"
   }
 }
-utl::info FLW 988 "trunk widening: [format %.1f $widen_start] -> [format %.1f $trunk_best] um of trunk wire\
-  off the rule"
+if {$trunk_widen_trials > 0} {
+  utl::info FLW 988 "trunk widening: [format %.1f $widen_start] -> [format %.1f $trunk_best] um of trunk wire\
+    off the rule, $widen_trial trials"
+}
