@@ -73,6 +73,122 @@ for {set pass 1} {$pass <= $limit_passes} {incr pass} {
 extract_parasitics -for_timing -ext_model_file $rules
 utl::info FLW 979 "after the limits passes: [limit_violations] pins over, setup [format %.3f [worst_slack -max]] ns"
 
+# Nets that the router took far round, routed again under a length bound.
+# After the limit passes the last pins over the slew limit at sign-off were
+# the loads of nets whose cells stand 50 to 200 um apart on the inner face
+# of the south macro row, routed 1.9 to 2.5 mm round the macros and along
+# the die edge (runs/closure_9.rst). A net over 300 um of wire that is more
+# than twice its pins' box and 200 um, with a load over 0.45 ns of slew on
+# the max-rule extraction, is given a greatest length of 1.5 times its box
+# and 50 um (set_net_routing -max_length: such nets go first and give way
+# last), and all of them are routed again, globally and in detail. The
+# step is kept only if no more pins are over the limits, no new router
+# violation is left, setup loses at most 5 ps and hold stays above 0.05 ns
+# or where it stood.
+proc net_pins_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+proc eco_router_violations {} {
+  set report [file join $::env(REPORTS_DIR) eco_detours.drc]
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+proc net_worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+extract_parasitics -for_timing -ext_model_file $rules
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} continue
+  set length [expr {double([[$net getWire] getLength]) / $units}]
+  if {$length < 300} continue
+  set box [net_pins_box $net]
+  if {$length < 2.0 * $box + 200} continue
+  set slew [net_worst_load_slew $net]
+  if {$slew <= 0.45} continue
+  lappend detoured [list $net $length $box $slew]
+}
+set detour_notes [lmap entry $detoured {
+  lassign $entry net length box slew
+  format "%s %.0f/%.0f um %.3f ns" [$net getName] $length $box $slew
+}]
+utl::info FLW 969 "nets routed far round with a slow load: [llength $detoured] $detour_notes"
+if {[llength $detoured]} {
+  set over_before [limit_violations]
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  set violations_before [eco_router_violations]
+  begin_trial
+  foreach entry $detoured {
+    lassign $entry net length box slew
+    set_net_routing -max_length [format %.1f [expr {1.5 * $box + 50}]] [$net getName]
+  }
+  global_route -start_incremental
+  foreach entry $detoured {
+    set net [lindex $entry 0]
+    # Taking a load off the net and back marks it for the global router
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit 900
+  extract_parasitics -for_timing -ext_model_file $rules
+  set violations_after [eco_router_violations]
+  set over_after [limit_violations]
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  set after_notes [lmap entry $detoured {
+    set net [lindex $entry 0]
+    set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $units}]
+    format "%s %.0f um %.3f ns" [$net getName] $length [net_worst_load_slew $net]
+  }]
+  set figures "pins over the limits $over_before -> $over_after, router violations $violations_before ->\
+    $violations_after, setup [format %.3f $setup_before] -> [format %.3f $setup_after] ns, hold\
+    [format %.3f $hold_before] -> [format %.3f $hold_after] ns; $after_notes"
+  if {$over_after <= $over_before && $violations_after <= $violations_before &&
+      $setup_after >= $setup_before - 0.005 && $hold_after >= min($hold_before, 0.05) - 0.005} {
+    end_trial -keep
+    utl::info FLW 970 "detoured nets routed again under a length bound: kept, $figures"
+  } else {
+    end_trial -undo
+    utl::info FLW 970 "detoured nets routed again under a length bound: taken back, $figures"
+  }
+}
+
 # Drivers of long nets that the router took round, sized up. The last
 # pass's own repeaters can land where their wires go round again (run r10:
 # three such nets, up to 1.46 mm for a box of 353 x 440 um, 1.10 ns of slew
