@@ -131,3 +131,9 @@ r50,three limits passes at a 10% margin; sign-off: setup +0.048 ns; 5 slew pins 
 r51,three limits passes at a 25% margin; sign-off: setup -0.044 ns; 5 slew pins at ss,4,3116 x 1948,,-0.044,,0.112,,,,closure_8.rst
 r52,route stage of r41 with each useful-skew leaf cell at the centre of its registers in place of the old leaf cell's place; trunk repair 482.3 -> 139.5 um in 138 trials; widening and lifting 12.1 um in six pieces; ECO -0.410 ns; not kept,4,3116 x 1948,,-0.410,,0.068,,0,,closure_8.rst
 signoff-84ed7c6,sign-off run with --record stopped in the trunk widening (price from the tree on; ECO of r50 with a fourth limit pass; 160 trunk repair trials 1427.3 -> 336.2 um; 79 widening paths refused); ECO -0.142 ns on the max rules; flow changes taken out again,4,3116 x 1948,92320,-0.142,-0.732,0.068,13485,,,closure_8.rst
+r53,trunk stage on the ECO database of r50 with the single-width trunk paths widened in place before the repair's trials: 1441.4 -> 703.1 um in place; 80 trials 298.1 um; widening in place and 24 trials 250.9 um; lifting 219.4 um; kept (commit b3c30b1),4,3116 x 1948,,-0.100,,0.068,,0,,closure_9.rst
+r54,ECO of r50 with the via resistances of the kit's nominal technology LEF in its extraction; sign-off: setup +0.035 ns; 10 slew pins at ss; not kept,4,3116 x 1948,,0.035,,0.108,,,,closure_9.rst
+r55,ECO database of r50 with 21 nets routed far round with a slow load routed again under a greatest length; sign-off: setup +0.101 ns; no slew pin at any corner; kept (commit a1e9e22),4,3116 x 1948,,0.101,,0.116,,0,,closure_9.rst
+r56,probe of the trunk widening in place on the ECO database of r50: the first single-width path of each of 60 trunk nets widened alone; 15 refused by the router's check on 33 metal spacing violations,4,3116 x 1948,,,,,,,,closure_9.rst
+signoff-b3c30b1,sign-off run with --record stopped in the trunk lifting for the run of commit 9e33b79 (ECO as r50 at -0.100 ns on the max rules; trunk 1441.4 -> 703.1 um in place; 80 trials 299.5 um; widening 68.7 um),4,3116 x 1948,92320,-0.100,,0.068,,0,,closure_9.rst
+signoff-9e33b79,sign-off run with --record (ECO of r50 with the detour routing of r55; trunk stage of r53): setup +0.074 ns; hold +0.109 ns; 5 pins over the slew limit at ss on three nets that the trunk stage took round; clock-pin slew 141.7 ps; 270.5 um of trunk wire off the rule,4,3116 x 1948,92320,0.074,0,0.109,13588,0,1.519,closure_9.rst
