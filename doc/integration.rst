@@ -320,7 +320,7 @@ After release 1.0
 
 The views and figures of this note remain those of release 1.0. The RTL and the flow have changed since. The held status does not load during a core reset or in the two core_clk cycles after it, so that ``STATUS0`` and ``STATUS1`` never show a status that changed under a transfer. The SRAMs take derates of 2.43 late and 0.87 early on their delays and on their setup and hold times, where release 1.0's views rest on 2.2 late and no derate on their checks. In the layout, the registers of the SRAM faces under the lower extrinsic banks stand in rows of the south gaps, nets into the SRAMs' inputs route on met1 to met3, the clock trunks and the core reset tree on met3 and met4, the reset tree carries repeaters of its own, and the clock tree is built to a skew limit of 0.50 ns with 606 capture registers clocked about 0.2 ns later on leaf cells of their own (none of them on a port path). The timing repairs from the clock tree on price 1% of the period at 20% of cell area. The ECO after routing extracts with the kit's max rules, repairs slew and capacitance in up to three kept passes and routes the nets that went far round again under a length bound, the met3 tracks lie half a pitch off the kit's, the contacts that the cells' layouts hold beside some pins and their LEF leaves out are kept clear, and the clock trunks are widened, routed again and lifted where the router left them off the rule (run records "Closure 1" to "Closure 9").
 
-The recorded sign-off run of commit 9e33b79 meets setup at ss (+0.074 ns) and hold (+0.109 ns), and fails on slew at 5 pins inside the block and on the derate check, which takes the SRAMs' early check derate for one that relaxes their hold checks (run record "Closure 9"). Its port figures pass: core_clk's mean arrival is 3.622 ns at ss, its 475 port registers lie from -0.234 to +0.121 ns of it, and sign-off's port skew is 0.202 ns; ring_clk's 265 port registers lie within 0.013 ns of its mean arrival of 1.478 ns. ``make handoff`` was not run on that layout, so the top should keep to release 1.0's views until a new release is made.
+The recorded sign-off run of commit 9e33b79 meets setup at ss (+0.074 ns) and hold (+0.109 ns), and fails on slew at 5 pins inside the block and on the derate check, which takes the SRAMs' early check derate for one that relaxes their hold checks (run record "Closure 9"). Its port figures pass: core_clk's mean arrival is 3.622 ns at ss, its 475 port registers lie from -0.234 to +0.121 ns of it, and sign-off's port skew is 0.202 ns; ring_clk's 265 port registers lie within 0.013 ns of its mean arrival of 1.478 ns. ``make handoff`` on that layout builds views that pass their own check (pins, supplies, LEF antenna data, the three Liberty models, netlists, SPEF, SDC and GDS), but no release has been made from them, so the top should keep to release 1.0's views until one is.
 
 Pins
 ----

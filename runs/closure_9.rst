@@ -189,5 +189,6 @@ No recorded run has met data slew and the trunk rule together on this
 netlist. Trials not made: judging the trunk trials on the whole design's
 limits; widening a single-width trunk path towards its free side; the
 trunk stage ahead of the limit passes with the trunks held by the router
-as special nets. ``make handoff`` was not run on this layout, and no
-release was made.
+as special nets. ``make handoff`` on this layout passed its view check
+(408 signal pins and 2 supplies agree across LEF, Liberty, netlists, SPEF,
+SDC and GDS); no release was made.
